@@ -1,0 +1,476 @@
+Interface
+=========
+
+flatiron-vtm takes one STS-1 from a receive telecom bus, re-times its 28 VT1.5
+tributaries onto a transmit telecom bus, and desynchronizes the DS1 carried in
+each VT1.5 onto a data and gapped-clock pin pair. This document gives what is
+seen at the pins and in the configuration registers. It is written so that a
+testbench can be built from it alone.
+
+Pins
+----
+
+All signal pads are 3.3 V I/O cells. Inputs use ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut30mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 100 MHz in normal operation and BIST, 25 MHz tester pulses in scan
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low, at least 1 us
+   * - ``test_mode``
+     - in
+     - static
+     - scan test mode
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - scan shift enable, used only while ``test_mode`` is 1
+   * - ``bist_en``
+     - in
+     - async
+     - memory BIST request
+   * - ``rx_clk``
+     - in
+     -
+     - receive bus clock, 6.48 MHz
+   * - ``rx_data[7:0]``
+     - in
+     - ``rx_clk``
+     - receive bus byte; scan-in of chain k on bit k in test mode
+   * - ``rx_spe``
+     - in
+     - ``rx_clk``
+     - the byte belongs to the STS-1 SPE
+   * - ``rx_c1j1v1``
+     - in
+     - ``rx_clk``
+     - C1, J1 and V1 markers
+   * - ``tx_clk``
+     - in
+     -
+     - transmit bus clock, 6.48 MHz
+   * - ``tx_data[7:0]``
+     - out
+     - ``tx_clk``
+     - transmit bus byte; BIST status in BIST mode; scan-out of chain k on bit k in test mode
+   * - ``tx_spe``
+     - out
+     - ``tx_clk``
+     - the byte belongs to the STS-1 SPE
+   * - ``tx_c1j1v1``
+     - out
+     - ``tx_clk``
+     - C1, J1 and V1 markers
+   * - ``ds1_data[27:0]``
+     - out
+     - ``clk``
+     - DS1 data of channel c
+   * - ``ds1_clk[27:0]``
+     - out
+     - ``clk``
+     - gapped DS1 clock of channel c
+
+The modes are selected by three pins. Any other combination is not supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+   * - normal operation
+     - 0
+     - 0
+     - 0
+   * - scan shift
+     - 1
+     - 1
+     - 0
+   * - scan capture
+     - 1
+     - 0
+     - 0
+   * - memory BIST
+     - 0
+     - 0
+     - 1
+
+Receive bus
+-----------
+
+Every input is sampled on the rising edge of ``rx_clk``. One byte arrives in
+every ``rx_clk`` cycle, with no gaps, in the order of the STS-1 frame: 9 rows of
+90 bytes, 810 bytes in 125 us. ``rx_spe`` is 1 on every byte of the
+synchronous payload envelope (SPE, 87 columns of 9 rows, 783 bytes) and 0 on
+transport overhead. The SPE may start anywhere, and the source handles the
+STS-1 pointer, so ``rx_spe`` already accounts for H3 and justification bytes.
+
+``rx_c1j1v1`` marks three bytes:
+
+* C1: ``rx_c1j1v1`` = 1 with ``rx_spe`` = 0. The byte is C1 (J0), row 1,
+  column 3 of the frame. The bytes of the frame are counted from it.
+* J1: the first byte with ``rx_c1j1v1`` = 1 and ``rx_spe`` = 1 after C1. It is
+  the first byte of the SPE (SPE row 1, column 1).
+* V1: a second ``rx_c1j1v1`` = 1 with ``rx_spe`` = 1 in the same frame, on the
+  SPE byte that directly follows J1. It is given only in the frame whose VT
+  bytes in SPE row 1 are the V1 bytes, the first frame of the 500 us VT
+  superframe.
+
+SPE bytes are numbered from J1: SPE column ``n`` = (count mod 87), SPE row =
+(count div 87), both from 0. Column 0 is the STS-1 path overhead, columns 29
+and 58 are fixed stuff, and the other 84 columns carry VT1.5s. The k-th VT
+column (k = 0 to 83, in order, skipping 0, 29 and 58) belongs to VT ``k mod 28``.
+Each VT gets 27 bytes a frame. Its first byte in SPE row 0 is V1, V2, V3 or V4
+in frames 0, 1, 2 and 3 of the superframe. The other 26, and V3 on a negative
+justification, are VT SPE bytes. On a positive justification the VT byte that
+follows V3 in the frame order is a stuff byte and carries no payload.
+
+The transport overhead byte F1 (row 2, column 3) carries configuration packets
+(see `Configuration packets`_).
+
+Transmit bus
+------------
+
+All outputs change on the rising edge of ``tx_clk`` and are valid 12 ns after
+it at the latest. One byte leaves in every ``tx_clk`` cycle, in a fixed frame
+that the chip generates itself: the SPE is locked to the transport overhead,
+J1 is at row 1, column 4, and ``tx_spe`` is 1 on columns 4 to 90 of every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - value
+   * - C1 (row 1, column 3)
+     - ``0x01``, with ``tx_c1j1v1`` = 1
+   * - E1 (row 2, column 2)
+     - number of packets rejected for a bad CRC, modulo 256
+   * - F1 (row 2, column 3)
+     - number of packets accepted, modulo 256
+   * - other transport overhead
+     - ``0x00``
+   * - J1 (SPE column 0, row 0)
+     - ``0x00``, with ``tx_c1j1v1`` = 1
+   * - V1 marker
+     - ``tx_c1j1v1`` = 1 on SPE column 1, row 0, in frame 0 of each superframe
+   * - B3 (SPE column 0, row 1)
+     - even parity over every bit position of the previous frame's SPE (BIP-8)
+   * - C2 (row 2)
+     - ``0x02``, VT-structured
+   * - H4 (row 5)
+     - ``0xFC`` + frame number in the superframe (0 to 3)
+   * - other path overhead, fixed stuff columns
+     - ``0x00``
+   * - VT bytes
+     - see `Pointer generation`_
+
+The VT columns are numbered as on the receive bus.
+
+DS1 outputs
+-----------
+
+Channel c (0 to 27) carries the DS1 of VT c. ``ds1_clk[c]`` is high for one
+``clk`` cycle (10 ns) for every DS1 bit, and low otherwise. ``ds1_data[c]``
+changes only together with a rising edge of ``ds1_clk[c]``, and holds the new
+bit until the next one. A line unit samples ``ds1_data[c]`` on the falling edge
+of ``ds1_clk[c]``. Both pins of a pair change within 12 ns of the rising
+``clk`` edge at the pad, and within 2 ns of each other.
+
+Channels are served by lanes: channel c belongs to lane ``c div 7`` and is slot
+``c mod 7`` of it. A lane visits one slot in each ``clk`` cycle in a fixed
+order, so every channel steps exactly once every 7 cycles, and a channel's
+``ds1_clk`` rises only on the cycles of its own step, a fixed residue modulo 7
+from the end of reset. One step adds the channel's frequency word to its 32-bit
+phase accumulator, and a carry out of bit 31 sends one DS1 bit.
+
+A disabled channel keeps both pins at 0. An enabled channel whose VT is not in
+the normal pointer state, or which is in its frequency preset, sends all ones
+(DS1 AIS) at the nominal rate.
+
+Configuration packets
+---------------------
+
+Packets ride in the receive F1 byte, one byte a frame. A packet is four bytes in
+four consecutive frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - ``0x7E``, start
+   * - 1
+     - register address
+   * - 2
+     - register data
+   * - 3
+     - CRC-8 over bytes 1 and 2: polynomial x^8 + x^2 + x + 1, initial value 0, MSB first, no final inversion
+
+The decoder hunts for ``0x7E`` in F1. A packet with a good CRC writes its
+register and counts in the transmit F1 byte, and one with a bad CRC is dropped
+and counts in the transmit E1 byte. A write to an unused address is accepted
+and counted, and changes nothing. After a packet the decoder hunts again from
+the next frame. F1 bytes in frames in which the receive domain is in reset are
+not seen. A register write takes effect in the core within 4 us of the end of
+the frame that carried byte 3.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - ``0x00`` to ``0x03``
+     - ``CH_ENABLE0`` to ``CH_ENABLE3``
+     - 8, 8, 8, 4
+     - all ones
+     - enable of channels 0 to 7, 8 to 15, 16 to 23, 24 to 27
+   * - ``0x04``
+     - ``PRESET_WINDOW``
+     - 5
+     - 14
+     - W, the preset window of 2^W ``clk`` cycles; values below 12 read as 12, above 24 as 24
+   * - ``0x05``
+     - ``LOOP_GAIN``
+     - [3:0] ``kp``, [7:4] ``ki``
+     - ``kp`` = 3, ``ki`` = 0
+     - loop filter gains, as shifts
+   * - ``0x06``
+     - ``GEN_THRESHOLD``
+     - 5
+     - 4
+     - generator justification threshold in bytes (1 to 31; 0 reads as 1)
+
+Enabling a channel, or re-centring it, starts its frequency preset. Disabling it
+stops its outputs at 0 at once.
+
+Pointer interpretation
+----------------------
+
+V1 and V2 form a 16-bit pointer word: NDF bits N[3:0] in bits 15 to 12, size
+bits in 11 and 10, and the 10-bit offset in bits 9 to 0, where the I bits are
+9, 7, 5, 3 and 1 and the D bits 8, 6, 4, 2 and 0. The offset counts VT SPE
+bytes from the byte after V2, and is valid from 0 to 103. A normal NDF is 0110
+in at least three of four bits, an enabled NDF 1001 in at least three. The size
+bits must be 11. Each VT is evaluated once a superframe, on its V2 byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - received word
+     - state
+     - action
+   * - all ones, third in a row
+     - any
+     - enter AIS
+   * - enabled NDF, size 11, offset valid
+     - any
+     - new pointer at once, enter NORM, realign
+   * - normal NDF, size 11, offset equal to the current pointer
+     - NORM
+     - no change
+   * - normal NDF, size 11, at least 3 of 5 I bits inverted against the current pointer, at most 2 D bits
+     - NORM
+     - increment: the stuff byte after V3 carries no payload, pointer + 1 modulo 104
+   * - normal NDF, size 11, at least 3 of 5 D bits inverted, at most 2 I bits
+     - NORM
+     - decrement: V3 carries payload, pointer - 1 modulo 104
+   * - normal NDF, size 11, valid offset, the same new value three times in a row
+     - any
+     - take the new pointer, enter NORM, realign
+   * - anything else (invalid)
+     - NORM
+     - eighth in a row: enter LOP
+   * - no receive frame for 4 frame times (rx_clk stopped, or receive domain in reset)
+     - any
+     - every VT enters LOP
+
+While a VT is in LOP or AIS, nothing is written to its store region. Realign
+means that the V5 byte at the new offset starts a new alignment, and the store
+readers switch to it when they reach that byte (see `Elastic store`_).
+
+Elastic store
+-------------
+
+Each VT has a region of 288 bytes in the store. The pointer interpreter writes
+every VT SPE byte of a VT in NORM to the next byte of its region, so the region
+holds the VT SPE as a byte stream with V5 every 104 bytes, except across a
+realignment. Two readers take bytes from each region in order: the pointer
+generator and the VT's destuffer. A reader's fill is the number of bytes
+between its read address and the write address, modulo 288, and its centre fill
+is 144 bytes.
+
+A reader re-centres by setting its read address to the write address minus 144
+and its V5 count to match. On a realignment each reader keeps its old 104-byte
+V5 count until its own read address reaches the new V5 byte, and counts from
+there on. If a second realignment comes before a reader reaches the first, the
+reader takes only the later one.
+
+Requests that meet in the store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write and read of one word in one cycle
+     - the read waits one cycle and returns the new data
+   * - generator and destuffers on one bank in one cycle
+     - one read is served a cycle, round robin; no reader is refused for more than 5 cycles
+   * - context read of slot c and write-back of slot c - 7
+     - different cycles by construction: slot c is written in cycle E7 and read again in E8
+
+Pointer generation
+------------------
+
+Each VT leaves with its own pointer P (0 to 103), the offset of V5 from the byte
+after V2 in the transmit superframe. V4 is sent as ``0x00``, V3 as ``0x00``
+unless it carries payload. Once a superframe, at the V1 byte, the generator
+compares its fill with the centre, 144 bytes:
+
+* fill above 144 + threshold: negative justification. The pointer word of this
+  superframe has its D bits inverted, V3 carries one payload byte, and P - 1 is
+  sent from the next superframe.
+* fill below 144 - threshold: positive justification. The pointer word has its
+  I bits inverted, the byte after V3 is a stuff byte (``0x00``), and P + 1 is
+  sent from the next superframe.
+* no justification in the three superframes after one.
+
+The NDF bits are 0110, and 1001 for one superframe after a new pointer. A new
+pointer is sent after each re-centre of the generator and after each
+realignment that it reaches. The generator re-centres when its fill leaves 16
+to 272 bytes, when receive bytes resume after 4 frame times without any, and
+while the transmit side is in reset or its FIFO has stayed full for a whole
+frame (810 bytes). A VT whose receive state is LOP or AIS leaves as VT AIS:
+all its bytes, V1 to V4 included, are ``0xFF``.
+
+Desynchronizer
+--------------
+
+A destuffer reads its VT's SPE bytes in order and extracts the DS1 bits of the
+asynchronous VT1.5 mapping. In a 104-byte superframe, byte q of each 26-byte
+subframe s is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - subframe 0
+     - subframes 1 and 2
+     - subframe 3
+   * - 0
+     - V5
+     - J2, Z6
+     - Z7
+   * - 1
+     - ``R R R R R R I R``
+     - ``C1 C2 O O O O I R``
+     - ``C1 C2 R R R S1 S2 R``
+   * - 2 to 25
+     - 8 I bits
+     - 8 I bits
+     - 8 I bits
+
+Bits are listed from bit 7. S1 carries a DS1 bit when at least two of the three
+C1 bits of the superframe are 0, and S2 when at least two of the C2 bits are 0.
+A superframe therefore carries 771 to 773 DS1 bits, 772 at the nominal rate.
+
+The loop filter runs once a step for each enabled channel:
+
+* phase error ``e`` = 8 x fill - 1152, a signed number of bits, where fill is
+  the destuffer's fill in bytes, from the next byte it will read to the next
+  byte to be written;
+* integrator ``I`` (signed, 32 bits, 8 fraction bits) += ``e`` x 2^ki, held at
+  its 32-bit limits;
+* frequency word ``F`` = ``F_nom`` + (``I`` >> 8, arithmetic) + ``e`` x 2^kp,
+  modulo 2^32;
+* phase ``A`` += ``F``; a carry out of bit 31 sends the next DS1 bit.
+
+``F_nom`` is 1.544 MHz x 7 x 10 ns x 2^32 rounded, 464200065.
+
+Frequency preset. When a channel is enabled or re-centred, it waits for the next
+window boundary of its lane (a free-running count of ``clk`` cycles whose low W
+bits are all 0), then for 2^W cycles its destuffer reads whenever its fill is
+above 144 bytes and counts the DS1 bits that it extracts. During the preset the
+channel sends ones at ``F_nom``, and the fill window is not checked. At the
+end, with ``count`` the number of bits, ``I`` = (7 x ``count`` x 2^(32 - W) -
+``F_nom``) x 2^8, held at its 32-bit limits, and the phase is kept. The window then applies: a fill
+outside 32 to 256 bytes re-centres the destuffer and presets the channel again.
+
+Memory BIST
+-----------
+
+With ``bist_en`` high the chip stops the lanes and the store, idles every macro
+port for one cycle on each side of a change of its BIST enables, and runs March
+C- on all ten macros at once, writing on port A and reading on port B, with
+data backgrounds of all zeros and all ones. BIST overwrites the contexts and
+the store, so normal operation after BIST starts with ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - meaning while ``bist_en`` is 1
+   * - ``tx_data[0]``
+     - done
+   * - ``tx_data[1]``
+     - fail: at least one macro failed
+   * - ``tx_data[5:2]``
+     - number of the first failing macro (0 and 1 the store banks, 2 + 2g and 3 + 2g the phase and integrator contexts of lane g), 0 if none
+   * - ``tx_data[7:6]``
+     - 0
+   * - ``tx_spe``
+     - busy
+   * - ``tx_c1j1v1``
+     - 0
+
+The status is registered on ``clk`` and reaches the pins one ``clk`` period
+later. BIST finishes within 12,000 ``clk`` cycles of ``bist_en`` rising.
+
+Reset
+-----
+
+``rst_n`` low resets every register at once. Each of the three clock domains
+(``clk``, ``rx_clk``, ``tx_clk``) leaves reset two of its own rising edges after
+``rst_n`` rises, so a domain whose clock is stopped stays in reset. Hold
+``rst_n`` low for at least 1 us, which covers four periods of each bus clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain in reset alone
+     - what the rest of the chip does
+   * - receive
+     - no receive bytes reach the core; after 4 frame times every VT is in LOP, the transmit bus carries VT AIS and every enabled DS1 sends ones
+   * - transmit
+     - the transmit FIFO is held empty and the outputs are 0; every generator read address follows its write address at the centre, and generation resumes with new pointers
+   * - core
+     - not supported alone: the core is reset only by ``rst_n`` with the others
+
+Neither FIFO accepts a word while either of its sides is in reset. The receive
+writer never waits for a reader.
+
+Scan
+----
+
+In scan shift, chain k (0 to 7) shifts in from ``rx_data[k]`` and out on
+``tx_data[k]``. The tester drives ``clk`` with a 10 ns pulse every 40 ns,
+changes inputs 30 ns after the rising edge and strobes outputs at 36 ns.

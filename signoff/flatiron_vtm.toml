@@ -1,0 +1,51 @@
+include = "signoff/flatiron_vtm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/flatiron_vtm.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# board load of 10 pF on every output pad
+[[timing.macro_pin]]
+name = ["u_pad_tx_data_*/pad", "u_pad_tx_spe/pad", "u_pad_tx_c1j1v1/pad", "u_pad_ds1_data_*/pad", "u_pad_ds1_clk_*/pad"]
+reason = "the 10 pF board load is above the pad's Liberty max_capacitance of 2.6 pF at the slow corner but inside its characterized tables"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset pin, asserted asynchronously and released through one synchronizer per clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+reason = "BIST request pin, synchronized in the BIST controller"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"
