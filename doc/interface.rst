@@ -128,6 +128,9 @@ STS-1 pointer, so ``rx_spe`` already accounts for H3 and justification bytes.
   bytes in SPE row 1 are the V1 bytes, the first frame of the 500 us VT
   superframe.
 
+J1 must not be the last SPE byte of a frame (row 9, column 90), because the V1
+marker that follows it would then come after the next C1.
+
 SPE bytes are numbered from J1: SPE column ``n`` = (count mod 87), SPE row =
 (count div 87), both from 0. Column 0 is the STS-1 path overhead, columns 29
 and 58 are fixed stuff, and the other 84 columns carry VT1.5s. The k-th VT
@@ -188,11 +191,12 @@ bit until the next one. A line unit samples ``ds1_data[c]`` on the falling edge
 of ``ds1_clk[c]``. Both pins of a pair change within 12 ns of the rising
 ``clk`` edge at the pad, and within 2 ns of each other.
 
-Channels are served by lanes: channel c belongs to lane ``c div 7`` and is slot
-``c mod 7`` of it. A lane visits one slot in each ``clk`` cycle in a fixed
-order, so every channel steps exactly once every 7 cycles, and a channel's
-``ds1_clk`` rises only on the cycles of its own step, a fixed residue modulo 7
-from the end of reset. One step adds the channel's frequency word to its 32-bit
+Channels are served by lanes. With 4 lanes of 7 slots (``CHANNELS_PER_LANE``,
+see the design plan), channel c belongs to lane ``c div 7`` and is slot ``c mod
+7`` of it. A lane visits one slot in each ``clk`` cycle in a fixed order, so
+every channel steps exactly once every 7 cycles, and a channel's ``ds1_clk``
+rises only on the cycles of its own step, a fixed residue modulo 7 from the end
+of reset. One step adds the channel's frequency word to its 32-bit
 phase accumulator, and a carry out of bit 31 sends one DS1 bit.
 
 A disabled channel keeps both pins at 0. An enabled channel whose VT is not in
@@ -246,12 +250,12 @@ Registers
    * - ``0x04``
      - ``PRESET_WINDOW``
      - 5
-     - 14
-     - W, the preset window of 2^W ``clk`` cycles; values below 12 read as 12, above 24 as 24
+     - 15
+     - W, the preset window of 2^W ``clk`` cycles; values below 15 read as 15, above 24 as 24
    * - ``0x05``
      - ``LOOP_GAIN``
      - [3:0] ``kp``, [7:4] ``ki``
-     - ``kp`` = 3, ``ki`` = 0
+     - ``kp`` = 12, ``ki`` = 0
      - loop filter gains, as shifts
    * - ``0x06``
      - ``GEN_THRESHOLD``
@@ -319,7 +323,10 @@ between its read address and the write address, modulo 288, and its centre fill
 is 144 bytes.
 
 A reader re-centres by setting its read address to the write address minus 144
-and its V5 count to match. On a realignment each reader keeps its old 104-byte
+and its V5 count to match. When a VT enters NORM (after reset, LOP or AIS) the
+bytes behind its write address are stale, so each reader instead sets its read
+address to the write address and waits until the fill reaches 144 bytes. The
+generator sends VT AIS and the destuffer sends ones meanwhile. On a realignment each reader keeps its old 104-byte
 V5 count until its own read address reaches the new V5 byte, and counts from
 there on. If a second realignment comes before a reader reaches the first, the
 reader takes only the later one.
@@ -404,14 +411,17 @@ The loop filter runs once a step for each enabled channel:
   modulo 2^32;
 * phase ``A`` += ``F``; a carry out of bit 31 sends the next DS1 bit.
 
-``F_nom`` is 1.544 MHz x 7 x 10 ns x 2^32 rounded, 464200065.
+``F_nom`` is 1.544 MHz x ``CHANNELS_PER_LANE`` x 10 ns x 2^32 rounded,
+464200065 at 7 slots. The reset gains (``kp`` = 12, ``ki`` = 0) give a loop
+natural frequency of about 2.2 Hz with a damping ratio near 0.7, and move the
+DS1 rate by about 71 ppm for one byte of fill error.
 
 Frequency preset. When a channel is enabled or re-centred, it waits for the next
 window boundary of its lane (a free-running count of ``clk`` cycles whose low W
 bits are all 0), then for 2^W cycles its destuffer reads whenever its fill is
 above 144 bytes and counts the DS1 bits that it extracts. During the preset the
 channel sends ones at ``F_nom``, and the fill window is not checked. At the
-end, with ``count`` the number of bits, ``I`` = (7 x ``count`` x 2^(32 - W) -
+end, with ``count`` the number of bits, ``I`` = (``CHANNELS_PER_LANE`` x ``count`` x 2^(32 - W) -
 ``F_nom``) x 2^8, held at its 32-bit limits, and the phase is kept. The window then applies: a fill
 outside 32 to 256 bytes re-centres the destuffer and presets the channel again.
 

@@ -1,0 +1,132 @@
+"""Elastic store regions, writer and readers"""
+
+from . import pointer as vtp
+from .vt_mapping import SUPERFRAME_BYTES
+
+REGION_BYTES = 288
+CENTRE = 144
+
+
+class Region:
+    def __init__(self):
+        self.data = [0] * REGION_BYTES
+        self.written = 0
+        self.phase = None
+        self.readers = []
+
+    @property
+    def address(self):
+        return self.written % REGION_BYTES
+
+    def write(self, byte, is_v5=False, realign=False):
+        # Track the writer's V5 count
+        if is_v5:
+            self.phase = 0
+        elif self.phase is not None:
+            self.phase = (self.phase + 1) % SUPERFRAME_BYTES
+
+        # Tell the readers where a new alignment starts
+        if realign:
+            for reader in self.readers:
+                reader.realign(self.written)
+
+        self.data[self.address] = byte
+        self.written += 1
+
+    def next_phase(self):
+        if self.phase is None:
+            return None
+        return (self.phase + 1) % SUPERFRAME_BYTES
+
+
+class Reader:
+    def __init__(self, region):
+        self.region = region
+        self.read = 0
+        self.phase = None
+        self.pending = None
+        region.readers.append(self)
+
+    def fill(self):
+        return (self.region.written - self.read) % REGION_BYTES
+
+    def recentre(self):
+        self.read = self.region.written - CENTRE
+        next_phase = self.region.next_phase()
+        self.phase = None if next_phase is None else (next_phase - CENTRE) % SUPERFRAME_BYTES
+        if self.pending is not None and not self.read <= self.pending < self.region.written:
+            self.pending = None
+
+    def realign(self, address):
+        # Keep only the latest realignment not yet reached
+        self.pending = address
+
+    def next(self):
+        """Read one byte and return it with its superframe position."""
+        if self.pending is not None and self.read == self.pending:
+            self.phase = 0
+            self.pending = None
+        byte = self.region.data[self.read % REGION_BYTES]
+        position = self.phase
+        if self.phase is not None:
+            self.phase = (self.phase + 1) % SUPERFRAME_BYTES
+        self.read += 1
+        return byte, position
+
+
+class VtReceiver:
+    """Pointer interpreter and store writer of one VT."""
+
+    def __init__(self, region=None):
+        self.interpreter = vtp.Interpreter()
+        self.region = region or Region()
+        self.v1 = None
+        self.justification = vtp.STEADY
+        self.countdown = None
+        self.phase = None
+        self.written = []
+        self.events = []
+
+    @property
+    def state(self):
+        return self.interpreter.state
+
+    def _write(self, byte):
+        realign = False
+        if self.countdown is not None:
+            if self.countdown == 0:
+                self.countdown = None
+                self.phase = 0
+                realign = True
+            else:
+                self.countdown -= 1
+        if not realign and self.phase is not None:
+            self.phase = (self.phase + 1) % SUPERFRAME_BYTES
+        is_v5 = self.phase == 0
+        self.written.append((byte, is_v5))
+        self.region.write(byte, is_v5, realign)
+
+    def slot(self, frame_number, slot, byte, frame=None):
+        # Evaluate the pointer on V2
+        if slot == 0:
+            if frame_number == 0:
+                self.v1 = byte
+                self.justification = vtp.STEADY
+            elif frame_number == 1:
+                if self.v1 is not None:
+                    result = self.interpreter.evaluate((self.v1 << 8) | byte)
+                    self.justification = result.justification
+                    if result.realign:
+                        self.countdown = result.pointer
+                    self.events.append((frame, result))
+                self.v1 = None
+            elif frame_number == 2 and self.state == vtp.NORM and self.justification == vtp.DECREMENT:
+                self._write(byte)
+            return
+
+        # Write the payload of a VT in NORM
+        if self.state != vtp.NORM:
+            return
+        if frame_number == 2 and slot == 1 and self.justification == vtp.INCREMENT:
+            return
+        self._write(byte)

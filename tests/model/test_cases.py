@@ -1,0 +1,136 @@
+"""Testbench case tests"""
+
+import filecmp
+import os
+
+import pytest
+
+from model import cases
+from model import pointer as vtp
+from model.vt_mapping import Destuffer
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+COMMITTED = os.path.join(ROOT, "tests", "cases")
+NAMES = [factory().name for factory in cases.CASES]
+
+
+@pytest.fixture(scope="module")
+def fresh(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("cases")
+    assert cases.main(["--out", str(folder)]) == 0
+    return folder
+
+
+@pytest.fixture(scope="module")
+def built():
+    return {factory().name: cases.build(factory()) for factory in cases.CASES}
+
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == cases.HEADER
+    return lines[1:]
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_committed_cases_are_current(fresh, name):
+    committed = os.path.join(COMMITTED, name)
+    assert os.path.isdir(committed), "run python3 -m model.cases from the repository root"
+    names = sorted(os.listdir(fresh / name))
+    assert sorted(os.listdir(committed)) == names
+    match, mismatch, errors = filecmp.cmpfiles(committed, fresh / name, names, shallow=False)
+    assert mismatch == [] and errors == []
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_case_format(fresh, name):
+    folder = fresh / name
+    info = [int(line, 16) for line in read_hex(folder / "info.hex")]
+    assert len(info) == 4 + 28 + 28
+    frames, size = info[0], info[1]
+    assert size == frames * 810
+    assert 24 <= frames <= 40
+
+    # Check the receive stream
+    rx = read_hex(folder / "rx.hex")
+    assert len(rx) == size
+    assert all(len(line) == 3 for line in rx)
+    values = [int(line, 16) for line in rx]
+    assert all(value < 0x400 for value in values)
+    assert all(values[2 + 810 * frame] >> 8 == 0b10 for frame in range(frames))
+
+    # Check the expected streams against their counts
+    for number in range(28):
+        ds1 = read_hex(folder / f"ds1_{number:02d}.hex")
+        assert len(ds1) == info[4 + number]
+        assert set(ds1) <= {"0", "1"}
+        vt = read_hex(folder / f"vt_{number:02d}.hex")
+        assert len(vt) == info[32 + number]
+        assert all(len(line) == 3 and int(line, 16) < 0x200 for line in vt)
+
+    packets = read_hex(folder / "packets.hex")
+    assert len(packets) == info[3]
+    events = read_hex(folder / "events.hex")
+    assert all(len(line) == 8 for line in events)
+
+
+def events_of(receiver):
+    return [result.event for _, result in receiver.events]
+
+
+def test_normal_case(built):
+    _, receivers, decoder = built["normal"]
+    for receiver in receivers:
+        assert receiver.state == vtp.NORM
+        assert set(events_of(receiver)) == {vtp.CANDIDATE, vtp.NEW_POINTER_THREE, vtp.STEADY}
+    assert decoder.log == []
+
+
+def test_workload_case(built):
+    _, receivers, _ = built["workload"]
+    for receiver in receivers:
+        kinds = events_of(receiver)
+        assert kinds[0] == vtp.NEW_POINTER_NDF
+        assert vtp.INCREMENT in kinds or vtp.DECREMENT in kinds
+        assert kinds.count(vtp.INCREMENT) + kinds.count(vtp.DECREMENT) >= 1
+    moves = sum(events_of(receiver).count(vtp.INCREMENT) + events_of(receiver).count(vtp.DECREMENT)
+                for receiver in receivers)
+    assert moves >= 42
+
+
+def test_pointer_events_case(built):
+    _, receivers, _ = built["pointer_events"]
+    seen = set()
+    for receiver in receivers:
+        seen.update(events_of(receiver))
+    assert seen >= set(vtp.EVENT_NAMES) - {vtp.IGNORED}
+    states = [receiver.state for receiver in receivers]
+    assert states.count(vtp.NORM) == 26
+    assert receivers[11].state == vtp.AIS and receivers[14].state == vtp.LOP
+
+
+def test_packets_case(built):
+    _, _, decoder = built["packets"]
+    assert (decoder.accepted, decoder.rejected) == (7, 1)
+    registers = decoder.registers
+    assert registers.preset_window == 12
+    assert (registers.kp, registers.ki, registers.gen_threshold) == (5, 1, 8)
+    assert registers.ch_enable == [0xFF, 0xFF, 0xFF, 0x07]
+
+
+def test_stuffing_case(built):
+    _, receivers, _ = built["stuffing"]
+    for receiver in receivers:
+        destuffer = Destuffer()
+        counts = []
+        current = None
+        for byte, is_v5 in receiver.written:
+            if is_v5:
+                if current is not None:
+                    counts.append(current)
+                current = 0
+            bits = destuffer.push(byte, is_v5)
+            if current is not None:
+                current += len(bits)
+        assert set(counts) in ({771, 772}, {772, 773})

@@ -1,0 +1,115 @@
+"""Elastic store tests"""
+
+from model import pointer as vtp
+from model.store import CENTRE, REGION_BYTES, Reader, Region, VtReceiver
+
+
+def write_stream(region, count, start_phase=0, realign_at=None):
+    for number in range(count):
+        phase = (start_phase + number) % 104
+        region.write(number % 256, phase == 0, number == realign_at)
+
+
+def test_fill_wraps_at_the_region_size():
+    region = Region()
+    reader = Reader(region)
+    write_stream(region, 300)
+    assert reader.fill() == 300 % REGION_BYTES
+    assert region.address == 300 % REGION_BYTES
+
+
+def test_recentre_sets_address_and_count():
+    region = Region()
+    reader = Reader(region)
+    write_stream(region, 400)
+    reader.recentre()
+    assert reader.fill() == CENTRE
+    byte, position = reader.next()
+    assert byte == (400 - CENTRE) % 256
+    assert position == (400 - CENTRE) % 104
+
+
+def test_reader_keeps_old_count_until_the_new_v5():
+    region = Region()
+    reader = Reader(region)
+    write_stream(region, 200)
+    reader.recentre()
+
+    # Realign 40 bytes after the current writer position
+    for number in range(40):
+        region.write(0xAA, False)
+    region.write(0xBB, True, realign=True)
+    positions = [reader.next()[1] for _ in range(CENTRE + 40 + 1)]
+    old = [(200 - CENTRE + number) % 104 for number in range(CENTRE + 40)]
+    assert positions[:-1] == old
+    assert positions[-1] == 0
+
+
+def test_second_realignment_replaces_the_first():
+    region = Region()
+    reader = Reader(region)
+    write_stream(region, 200)
+    reader.recentre()
+    first = region.written + 10
+    second = region.written + 60
+    for number in range(61):
+        region.write(number, False, realign=region.written in (first, second))
+    positions = {}
+    while reader.read < region.written:
+        address = reader.read
+        positions[address] = reader.next()[1]
+    assert positions[second] == 0
+    assert positions[first] == (positions[first - 1] + 1) % 104 != 0
+
+
+def slots_of_superframe(word, payload, justification=None, v3=0x00):
+    """Feed one superframe of slots, V1 first, into a receiver."""
+    out = []
+    source = iter(payload)
+    for frame_number in range(4):
+        first = [word >> 8, word & 0xFF, v3, 0][frame_number]
+        if frame_number == 2 and justification == "decrement":
+            first = next(source)
+        out.append((frame_number, 0, first))
+        for slot in range(1, 27):
+            if frame_number == 2 and slot == 1 and justification == "increment":
+                out.append((frame_number, slot, 0xEE))
+            else:
+                out.append((frame_number, slot, next(source)))
+    return out
+
+
+def feed(receiver, slots):
+    for frame_number, slot, byte in slots:
+        receiver.slot(frame_number, slot, byte)
+
+
+def test_receiver_writes_only_payload():
+    receiver = VtReceiver()
+    feed(receiver, slots_of_superframe(vtp.new_data_word(10), range(104)))
+    written = [byte for byte, _ in receiver.written]
+    assert written == list(range(26, 104))
+    assert [index for index, (_, v5) in enumerate(receiver.written) if v5] == [10]
+
+
+def test_increment_skips_the_stuff_byte_and_decrement_writes_v3():
+    receiver = VtReceiver()
+    feed(receiver, slots_of_superframe(vtp.new_data_word(10), range(104)))
+    feed(receiver, slots_of_superframe(vtp.increment_word(10), range(103), "increment"))
+    assert 0xEE not in [byte for byte, _ in receiver.written]
+    start = len(receiver.written)
+    feed(receiver, slots_of_superframe(vtp.decrement_word(11), range(105), "decrement"))
+    assert len(receiver.written) - start == 105
+    assert receiver.interpreter.pointer == 10
+
+
+def test_nothing_is_written_outside_norm():
+    receiver = VtReceiver()
+    feed(receiver, slots_of_superframe(vtp.word(10, size=0), range(104)))
+    assert receiver.written == []
+    feed(receiver, slots_of_superframe(vtp.new_data_word(10), range(104)))
+    for _ in range(3):
+        feed(receiver, slots_of_superframe(vtp.AIS_WORD, [0xFF] * 104))
+    count = len(receiver.written)
+    feed(receiver, slots_of_superframe(vtp.AIS_WORD, [0xFF] * 104))
+    assert len(receiver.written) == count
