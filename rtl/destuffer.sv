@@ -1,0 +1,271 @@
+// VT1.5 destuffer step of the sampled channel
+
+module destuffer (
+    input  logic        enable,
+    input  logic        vt_ok,
+    input  logic [8:0]  wr_ptr,
+    input  logic [6:0]  wr_phase,
+    input  logic        realign_hit,
+    input  logic [8:0]  realign_addr,
+    input  logic        busy,
+    input  logic        free,
+    input  logic        arrived,
+    input  logic [7:0]  arrived_byte,
+    input  logic [6:0]  arrived_pos,
+    input  logic [2:0]  mode,
+    input  logic [8:0]  rd_addr,
+    input  logic [6:0]  position,
+    input  logic        realign_pending,
+    input  logic [8:0]  realign_target,
+    input  logic [15:0] queue,
+    input  logic [4:0]  queue_count,
+    input  logic [1:0]  c1_zeros,
+    input  logic [1:0]  c2_zeros,
+    input  logic        pop_pending,
+    output logic [2:0]  next_mode,
+    output logic [8:0]  next_rd_addr,
+    output logic [6:0]  next_position,
+    output logic        next_realign_pending,
+    output logic [8:0]  next_realign_target,
+    output logic [15:0] next_queue,
+    output logic [4:0]  next_queue_count,
+    output logic [1:0]  next_c1_zeros,
+    output logic [1:0]  next_c2_zeros,
+    output logic        request,
+    output logic [6:0]  request_pos,
+    output logic [8:0]  fill,
+    output logic        head_bit,
+    output logic        have_bit,
+    output logic [3:0]  counted_bits
+);
+
+    localparam logic [2:0] MODE_OFF = 3'd0;
+    localparam logic [2:0] MODE_WAIT = 3'd1;
+    localparam logic [2:0] MODE_COUNT = 3'd2;
+    localparam logic [2:0] MODE_LOAD = 3'd3;
+    localparam logic [2:0] MODE_TRACK = 3'd4;
+    localparam logic [2:0] MODE_HOLD = 3'd5;
+    localparam logic [2:0] MODE_HOLDOVER = 3'd6;
+
+    localparam logic [8:0] REGION_BYTES = 9'd288;
+    localparam logic [8:0] CENTRE_FILL = 9'd144;
+    localparam logic [8:0] FILL_LOW = 9'd32;
+    localparam logic [8:0] FILL_HIGH = 9'd256;
+    localparam logic [6:0] SUPERFRAME_LAST = 7'd103;
+
+    logic [9:0]  fill_difference;
+    logic        out_of_window;
+    logic        recentre;
+    logic        wanted;
+    logic        realign_reached;
+    logic [6:0]  byte_pos;
+    logic [3:0]  push_count;
+    logic [7:0]  push_bits;
+    logic        c1_majority_zero;
+    logic        c2_majority_zero;
+    logic [4:0]  popped_count;
+    logic [5:0]  pushed_count;
+    logic [15:0] pushed_queue;
+    logic [4:0]  kept_count;
+    logic [8:0]  centre_addr;
+    logic [6:0]  centre_position;
+    logic [1:0]  voted_c1_zeros;
+    logic [1:0]  voted_c2_zeros;
+
+    // Measure the fill
+    always_comb begin
+        fill_difference = {1'b0, wr_ptr} - {1'b0, rd_addr};
+        if (fill_difference[9]) begin
+            fill = fill_difference[8:0] + REGION_BYTES;
+        end else begin
+            fill = fill_difference[8:0];
+        end
+        out_of_window = (fill < FILL_LOW) || (fill > FILL_HIGH);
+    end
+
+    // Release the bit sent at the last step
+    assign popped_count = queue_count - {4'd0, pop_pending && (queue_count != '0)};
+
+    // Extract the DS1 bits of the byte that arrived
+    always_comb begin
+        c1_majority_zero = ({1'b0, c1_zeros} + {2'd0, !arrived_byte[7]}) >= 3'd2;
+        c2_majority_zero = ({1'b0, c2_zeros} + {2'd0, !arrived_byte[6]}) >= 3'd2;
+        voted_c1_zeros = c1_zeros;
+        voted_c2_zeros = c2_zeros;
+        push_bits = arrived_byte;
+        push_count = 4'd8;
+        case (arrived_pos)
+            7'd0, 7'd26, 7'd52, 7'd78: begin
+                push_count = 4'd0;
+            end
+            7'd1: begin
+                push_count = 4'd1;
+                push_bits = {7'd0, arrived_byte[1]};
+            end
+            7'd27, 7'd53: begin
+                push_count = 4'd1;
+                push_bits = {7'd0, arrived_byte[1]};
+                if (arrived_pos == 7'd27) begin
+                    voted_c1_zeros = {1'b0, !arrived_byte[7]};
+                    voted_c2_zeros = {1'b0, !arrived_byte[6]};
+                end else begin
+                    voted_c1_zeros = c1_zeros + {1'b0, !arrived_byte[7]};
+                    voted_c2_zeros = c2_zeros + {1'b0, !arrived_byte[6]};
+                end
+            end
+            7'd79: begin
+                case ({c1_majority_zero, c2_majority_zero})
+                    2'b11: begin
+                        push_count = 4'd2;
+                        push_bits = {6'd0, arrived_byte[2:1]};
+                    end
+                    2'b10: begin
+                        push_count = 4'd1;
+                        push_bits = {7'd0, arrived_byte[2]};
+                    end
+                    2'b01: begin
+                        push_count = 4'd1;
+                        push_bits = {7'd0, arrived_byte[1]};
+                    end
+                    default: begin
+                        push_count = 4'd0;
+                    end
+                endcase
+            end
+            default: ;
+        endcase
+        if (!arrived) begin
+            push_count = 4'd0;
+            voted_c1_zeros = c1_zeros;
+            voted_c2_zeros = c2_zeros;
+        end
+    end
+
+    // Shift the new bits into the queue
+    // The oldest bit sits at count - 1. While presetting, bits are not taken out,
+    // so the queue keeps only the newest 16 and a bit is ready at the first carry.
+    always_comb begin
+        case (push_count)
+            4'd1: pushed_queue = {queue[14:0], push_bits[0]};
+            4'd2: pushed_queue = {queue[13:0], push_bits[1:0]};
+            4'd8: pushed_queue = {queue[7:0], push_bits};
+            default: pushed_queue = queue;
+        endcase
+        pushed_count = {1'b0, popped_count} + {2'd0, push_count};
+        kept_count = (pushed_count > 6'd16) ? 5'd16 : pushed_count[4:0];
+        have_bit = (kept_count != '0);
+        head_bit = pushed_queue[4'(kept_count - 5'd1)];
+    end
+
+    assign counted_bits = (mode == MODE_COUNT) ? push_count : 4'd0;
+
+    // Choose the next mode
+    always_comb begin
+        next_mode = mode;
+        recentre = 1'b0;
+        if (!enable) begin
+            next_mode = MODE_OFF;
+        end else begin
+            case (mode)
+                MODE_OFF: begin
+                    if (!vt_ok) begin
+                        next_mode = MODE_HOLD;
+                    end else if (!busy) begin
+                        next_mode = MODE_WAIT;
+                        recentre = 1'b1;
+                    end
+                end
+                MODE_WAIT, MODE_COUNT: begin
+                    if (!vt_ok) begin
+                        next_mode = MODE_HOLD;
+                    end
+                end
+                MODE_LOAD: begin
+                    next_mode = vt_ok ? MODE_TRACK : MODE_HOLDOVER;
+                end
+                MODE_TRACK: begin
+                    if (!vt_ok) begin
+                        next_mode = MODE_HOLDOVER;
+                    end else if (out_of_window && !busy) begin
+                        next_mode = MODE_WAIT;
+                        recentre = 1'b1;
+                    end
+                end
+                default: begin
+                    if (vt_ok && !busy) begin
+                        next_mode = MODE_WAIT;
+                        recentre = 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Ask for a byte
+    // The preset holds the centre fill, tracking reads on bit demand.
+    always_comb begin
+        case (next_mode)
+            MODE_WAIT, MODE_COUNT, MODE_LOAD: wanted = (fill > CENTRE_FILL);
+            MODE_TRACK: wanted = (kept_count <= 5'd8) && (fill != '0);
+            default: wanted = 1'b0;
+        endcase
+        request = wanted && free && !recentre;
+    end
+
+    // Place the requested byte in the superframe
+    always_comb begin
+        realign_reached = (realign_pending && realign_target == rd_addr) ||
+                          (realign_hit && realign_addr == rd_addr);
+        byte_pos = realign_reached ? '0 : position;
+        request_pos = byte_pos;
+    end
+
+    // Compute the re-centred read point
+    always_comb begin
+        if (wr_ptr >= CENTRE_FILL) begin
+            centre_addr = wr_ptr - CENTRE_FILL;
+        end else begin
+            centre_addr = wr_ptr + CENTRE_FILL;
+        end
+        if (wr_phase >= 7'd40) begin
+            centre_position = wr_phase - 7'd40;
+        end else begin
+            centre_position = wr_phase + 7'd64;
+        end
+    end
+
+    // Move the read point
+    // A realignment seen in this cycle replaces a pending one unless this very
+    // read reaches it. A re-centre can land after the first C votes of a
+    // superframe, so the vote count restarts at one zero and the S bits follow
+    // the majority of the votes still to come, a tie read as data.
+    always_comb begin
+        next_c1_zeros = voted_c1_zeros;
+        next_c2_zeros = voted_c2_zeros;
+        next_rd_addr = rd_addr;
+        next_position = position;
+        next_queue = pushed_queue;
+        next_queue_count = kept_count;
+        next_realign_pending = realign_pending;
+        next_realign_target = realign_target;
+        if (realign_hit) begin
+            next_realign_pending = 1'b1;
+            next_realign_target = realign_addr;
+        end
+        if (recentre) begin
+            next_rd_addr = centre_addr;
+            next_position = centre_position;
+            next_queue_count = '0;
+            next_realign_pending = realign_hit;
+            next_c1_zeros = 2'd1;
+            next_c2_zeros = 2'd1;
+        end else if (request) begin
+            next_rd_addr = (rd_addr == REGION_BYTES - 9'd1) ? '0 : rd_addr + 9'd1;
+            next_position = (byte_pos == SUPERFRAME_LAST) ? '0 : byte_pos + 7'd1;
+            if (realign_reached && !(realign_hit && realign_addr != rd_addr)) begin
+                next_realign_pending = 1'b0;
+            end
+        end
+    end
+
+endmodule
