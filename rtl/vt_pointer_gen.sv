@@ -125,6 +125,7 @@ module vt_pointer_gen (
     logic [8:0] centre_addr;
     logic [6:0] centre_phase;
     logic [8:0] pending_distance;
+    logic       pending_at_centre;
     logic       ais;
     logic       recentre;
     logic       reach;
@@ -349,8 +350,12 @@ module vt_pointer_gen (
             slot_dropped <= 1'b0;
         end else if (step == S_LOAD) begin
             slot_dropped <= 1'b0;
-        end else if (!vt_ok[slot_index]) begin
-            slot_dropped <= 1'b1;
+        end else begin
+            for (int v = 0; v < VTS; v++) begin
+                if ((slot_index == 5'(v)) && !vt_ok[v]) begin
+                    slot_dropped <= 1'b1;
+                end
+            end
         end
     end
 
@@ -366,7 +371,7 @@ module vt_pointer_gen (
         pending_distance = (slot_wr_addr >= slot_pending_addr) ? slot_wr_addr - slot_pending_addr
                                                                : slot_wr_addr + REGION - slot_pending_addr;
 
-        // Send AIS until a VT new in NORM has a centre fill of its own bytes
+        // Send AIS until a VT new to NORM holds a centre fill of fresh bytes
         ais = !slot_ok || (slot_waiting && (fill < CENTRE));
 
         // Re-centre where the bytes behind the write address are valid
@@ -374,7 +379,9 @@ module vt_pointer_gen (
         reach = !ais && !recentre && slot_pending_valid && (slot_rd_addr == slot_pending_addr);
 
         // Keep a realignment that the re-centred reader has still to reach
-        clear_pending = reach || (recentre && ((pending_distance == '0) || (pending_distance > CENTRE)));
+        // A realignment on the first byte read counts as reached at once.
+        pending_at_centre = slot_pending_valid && (pending_distance == CENTRE);
+        clear_pending = reach || (recentre && ((pending_distance == '0) || (pending_distance >= CENTRE)));
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -393,9 +400,9 @@ module vt_pointer_gen (
             eval_clear_pending <= clear_pending;
             eval_moved <= reach && (slot_rd_phase != '0);
             eval_rd_addr <= recentre ? centre_addr : slot_rd_addr;
-            if (recentre) begin
+            if (recentre && !pending_at_centre) begin
                 eval_rd_phase <= centre_phase;
-            end else if (reach) begin
+            end else if (recentre || reach) begin
                 eval_rd_phase <= '0;
             end else begin
                 eval_rd_phase <= slot_rd_phase;

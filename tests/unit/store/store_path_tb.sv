@@ -188,11 +188,12 @@ module store_path_tb;
 
     // Follow the V5 count of the payload
     // Every count byte after a new data flag must match the pointer, so a byte read
-    // from a stale region fails. All ones is VT AIS, after which a new data flag is due.
+    // from a stale region fails. All ones carries no count: the receive side sends
+    // it in AIS, and the store passes it on until the VT leaves NORM.
     task automatic check_payload(input int v, input logic [7:0] data);
         if (data == 8'hFF) begin
             synced[v] = 1'b0;
-            ais_seen[v] = 1'b1;
+            expect_phase[v] = (expect_phase[v] + 1) % 104;
             return;
         end
         payload_bytes++;
@@ -283,7 +284,17 @@ module store_path_tb;
         end
     end
 
+    // Wait for the next receive superframe to start
+    task automatic next_rx_superframe();
+        int target;
+        target = rx_superframes + 1;
+        while (rx_superframes < target) begin
+            @(negedge clk);
+        end
+    endtask
+
     initial begin
+        int ais_superframes;
         for (int v = 0; v < VTS; v++) begin
             source_phase[v] = 0;
             source_pointer[v] = 3 * v;
@@ -323,6 +334,42 @@ module store_path_tb;
             if (!synced[v] || ndf_count[v] != locked_ndf[v] || just_count[v] < 2 || vt_ok[v] != 1'b1) begin
                 $display("ERROR: VT %0d synced %0b, %0d new pointers, %0d justifications",
                          v, synced[v], ndf_count[v] - locked_ndf[v], just_count[v]);
+                errors++;
+            end
+        end
+
+        $display("store_path_tb: VT %0d in AIS, back with pointer %0d", AIS_VT, AIS_POINTER);
+        for (int v = 0; v < VTS; v++) begin
+            locked_ndf[v] = ndf_count[v];
+        end
+        next_rx_superframe();
+        source_ais[AIS_VT] = 1'b1;
+        ais_superframes = 0;
+        while (vt_ok[AIS_VT] && ais_superframes < 6) begin
+            next_rx_superframe();
+            ais_superframes++;
+        end
+        if (vt_ok[AIS_VT]) begin
+            $display("ERROR: VT %0d still in NORM after %0d superframes of AIS", AIS_VT, ais_superframes);
+            errors++;
+        end
+
+        // Resume with a new pointer
+        // The region behind the write address holds the all ones taken in before the
+        // AIS was confirmed, and bytes of the old alignment behind them.
+        next_rx_superframe();
+        source_ais[AIS_VT] = 1'b0;
+        source_pointer[AIS_VT] = AIS_POINTER;
+        source_ndf[AIS_VT] = 1'b1;
+        for (int s = 0; s < 6; s++) begin
+            next_rx_superframe();
+        end
+        for (int v = 0; v < VTS; v++) begin
+            int expected;
+            expected = (v == AIS_VT) ? 1 : 0;
+            if (!synced[v] || ndf_count[v] != locked_ndf[v] + expected || vt_ok[v] != 1'b1) begin
+                $display("ERROR: VT %0d synced %0b, %0d new pointers around the AIS of VT %0d",
+                         v, synced[v], ndf_count[v] - locked_ndf[v], AIS_VT);
                 errors++;
             end
         end

@@ -13,6 +13,8 @@ module vt_pointer_gen_tb;
     localparam int ENTRY_VT = 12;
     localparam int ENTRY_POINTER = 30;
     localparam int SECOND_POINTER = 60;
+    localparam int SECOND_POINTER_BYTE = 140;
+    localparam int CENTRE_FILL = 144;
 
     typedef enum int {NONE, INC, DEC} just_t;
 
@@ -34,8 +36,8 @@ module vt_pointer_gen_tb;
     logic [4:0]      rd_vt;
     logic [8:0]      rd_addr;
     logic            rd_gnt;
-    logic            rd_valid = 1'b0;
-    logic [7:0]      rd_data = '0;
+    logic            rd_valid;
+    logic [7:0]      rd_data;
     logic            tx_push;
     logic [9:0]      tx_word;
 
@@ -145,7 +147,7 @@ module vt_pointer_gen_tb;
     assign rd_gnt = rd_req && (grant_wait == 0);
 
     always @(posedge clk) begin
-        if (rd_gnt && stale[rd_vt][rd_addr]) begin
+        if (rst_n && rd_gnt && stale[rd_vt][rd_addr]) begin
             stale_reads++;
             if (stale_reads <= 5) begin
                 $display("ERROR: VT %0d reads stale byte %0d", rd_vt, rd_addr);
@@ -522,7 +524,7 @@ module vt_pointer_gen_tb;
         write_phase[ENTRY_VT] = 104 - ENTRY_POINTER;
         armed[ENTRY_VT] = 1'b1;
         vt_ok[ENTRY_VT] = 1'b1;
-        while (entry_written < 140) begin
+        while (entry_written < SECOND_POINTER_BYTE) begin
             @(negedge clk);
         end
         write_phase[ENTRY_VT] = 104 - SECOND_POINTER;
@@ -530,12 +532,16 @@ module vt_pointer_gen_tb;
         run_superframes(4);
         $display("vt_pointer_gen_tb: VT %0d sent %0d AIS bytes in NORM and %0d new pointers",
                  ENTRY_VT, entry_ais_bytes, ndf_count[ENTRY_VT] - ndf_before[ENTRY_VT]);
-        if (entry_ais_bytes < 140) begin
+
+        // Check the wait, the realignment inside the fill and the settled payload
+        // A VT slot comes a little more often than a written byte, so the wait for a
+        // centre fill spans at least as many slots as the centre has bytes.
+        if (entry_ais_bytes < CENTRE_FILL) begin
             $display("ERROR: VT %0d sent only %0d AIS bytes before its fill was centred", ENTRY_VT, entry_ais_bytes);
             errors++;
         end
         if (ndf_count[ENTRY_VT] < ndf_before[ENTRY_VT] + 2) begin
-            $display("ERROR: VT %0d sent %0d new pointers, not one for the wait and one for each V5 reached",
+            $display("ERROR: VT %0d sent %0d new pointers, so the first V5 inside its fill was lost",
                      ENTRY_VT, ndf_count[ENTRY_VT] - ndf_before[ENTRY_VT]);
             errors++;
         end
