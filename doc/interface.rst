@@ -250,8 +250,8 @@ Registers
    * - ``0x04``
      - ``PRESET_WINDOW``
      - 5
-     - 15
-     - W, the preset window of 2^W ``clk`` cycles; values below 15 read as 15, above 24 as 24
+     - 17
+     - W, the preset window of 2^W ``clk`` cycles; values below 17 read as 17, above 24 as 24
    * - ``0x05``
      - ``LOOP_GAIN``
      - [3:0] ``kp``, [7:4] ``ki``
@@ -413,8 +413,11 @@ The loop filter runs once a step for each enabled channel:
 
 ``F_nom`` is 1.544 MHz x ``CHANNELS_PER_LANE`` x 10 ns x 2^32 rounded,
 464200065 at 7 slots. The reset gains (``kp`` = 12, ``ki`` = 0) give a loop
-natural frequency of about 2.2 Hz with a damping ratio near 0.7, and move the
-DS1 rate by about 71 ppm for one byte of fill error.
+natural frequency of about 2.2 Hz with a damping ratio of about 0.5, and move
+the DS1 rate by about 71 ppm for one byte of fill error. The count is accurate
+to about two bytes, because bits arrive a byte at a time, so a window of 2^17
+cycles is the shortest whose start error the loop always absorbs without a
+second preset.
 
 Frequency preset. When a channel is enabled or re-centred, it waits for the next
 window boundary of its lane (a free-running count of ``clk`` cycles whose low W

@@ -54,7 +54,7 @@ packet_decoder, config_regs
   F1 bytes to register writes (``cfg_write``, ``cfg_addr[7:0]``,
   ``cfg_data[7:0]``), the accepted and rejected counters for the transmit
   overhead, and the registers: ``ch_enable[27:0]``, ``preset_window[4:0]``
-  (clamped 12 to 24), ``gain_kp[3:0]``, ``gain_ki[3:0]``,
+  (clamped 17 to 24), ``gain_kp[3:0]``, ``gain_ki[3:0]``,
   ``gen_threshold[4:0]``.
 
 vt_pointer_interp

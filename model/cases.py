@@ -183,13 +183,14 @@ def packets_case():
         schedules=ndf_start(pointers),
         packets=[
             (2, pk.PRESET_WINDOW, 12, False),
-            (6, pk.LOOP_GAIN, 0x15, False),
-            (10, pk.CH_ENABLE0, 0xF0, False),
-            (14, pk.GEN_THRESHOLD, 8, False),
-            (18, pk.CH_ENABLE0 + 1, 0x00, True),
-            (22, 0x20, 0x5A, False),
-            (26, pk.CH_ENABLE3, 0x07, False),
-            (30, pk.CH_ENABLE0, 0xFF, False),
+            (6, pk.PRESET_WINDOW, 18, False),
+            (10, pk.LOOP_GAIN, 0x15, False),
+            (14, pk.CH_ENABLE0, 0xF0, False),
+            (18, pk.GEN_THRESHOLD, 8, False),
+            (22, pk.CH_ENABLE0 + 1, 0x00, True),
+            (26, 0x20, 0x5A, False),
+            (30, pk.CH_ENABLE3, 0x07, False),
+            (34, pk.CH_ENABLE0, 0xFF, False),
         ],
     )
 

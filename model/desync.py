@@ -51,7 +51,7 @@ def output_rate(frequency, lanes):
     return frequency * CLOCK_HZ / (channels_per_lane(lanes) * WORD)
 
 
-def loop_constants(kp=3, ki=0, lanes=4):
+def loop_constants(kp=12, ki=0, lanes=4):
     """Natural frequency, damping and the proportional step of one byte."""
     steps_per_second = CLOCK_HZ / channels_per_lane(lanes)
     hertz_per_unit = CLOCK_HZ / (channels_per_lane(lanes) * WORD)
@@ -73,7 +73,7 @@ def loop_constants(kp=3, ki=0, lanes=4):
 class Channel:
     """One desynchronizer channel stepped once every CHANNELS_PER_LANE cycles."""
 
-    def __init__(self, region, lanes=4, slot=0, kp=3, ki=0, window=14, slots_override=None):
+    def __init__(self, region, lanes=4, slot=0, kp=12, ki=0, window=17, slots_override=None):
         self.region = region
         self.reader = Reader(region)
         self.destuffer = Destuffer()
@@ -101,11 +101,15 @@ class Channel:
         return cycle + (self.slot - cycle) % self.period
 
     def enable(self, cycle):
-        self._start_preset(cycle)
+        if self.reader.waiting:
+            self.mode = "fill"
+        else:
+            self._start_preset(cycle)
 
-    def _start_preset(self, cycle):
+    def _start_preset(self, cycle, recentre=True):
         # Re-centre and wait for the next window boundary
-        self.reader.recentre()
+        if recentre:
+            self.reader.recentre()
         self.destuffer.position = None
         self.buffer = []
         size = 2**self.window
@@ -141,13 +145,20 @@ class Channel:
         if self.mode == "off":
             return None
 
-        # Send ones at the nominal rate during the preset
+        # Wait for a centre fill after the VT enters NORM, then preset from there
+        if self.reader.waiting:
+            self.mode = "fill"
+        elif self.mode == "fill":
+            self._start_preset(cycle, recentre=False)
+
+        # Send ones at the nominal rate during the fill wait and the preset
         if self.mode == "wait" and cycle >= self.boundary:
             self.mode = "count"
         if self.mode == "count" and cycle >= self.boundary + 2**self.window:
             self._finish_preset(cycle)
-        if self.mode in ("wait", "count"):
-            self._hold_centre(self.mode == "count")
+        if self.mode in ("fill", "wait", "count"):
+            if self.mode != "fill":
+                self._hold_centre(self.mode == "count")
             total = self.phase + self.nominal
             self.phase = total % WORD
             self.frequency = self.nominal
@@ -180,6 +191,16 @@ class Channel:
         A write is read at the first step at or after it, so only those steps
         matter, and the phase moves by whole numbers of nominal steps.
         """
+        # Wait for a centre fill after the VT enters NORM
+        while self.mode == "fill" and position < len(writes):
+            self.region.write(*writes[position][1:])
+            if not self.reader.waiting:
+                self._start_preset(self.first_step(writes[position][0]), recentre=False)
+            position += 1
+        if self.mode == "fill":
+            return position, cycle
+
+        # Hold the centre through the preset
         end = self.boundary + 2**self.window
         last = self.first_step(end)
         while position < len(writes) and self.first_step(writes[position][0]) < end:
@@ -193,8 +214,11 @@ class Channel:
         return position, last
 
 
-def run(writes, cycles, enable_cycle=0, fast_preset=False, **options):
-    """Step one channel through writes (cycle, byte, is_v5, realign) up to cycles."""
+def run(writes, cycles, enable_cycle=0, enter=False, fast_preset=False, **options):
+    """Step one channel through writes (cycle, byte, is_v5, realign) up to cycles.
+
+    enter makes the VT enter NORM as the channel is enabled, as after a reset.
+    """
     region = Region()
     channel = Channel(region, **options)
     position = 0
@@ -203,6 +227,8 @@ def run(writes, cycles, enable_cycle=0, fast_preset=False, **options):
     while position < len(writes) and writes[position][0] < enable_cycle:
         region.write(*writes[position][1:])
         position += 1
+    if enter:
+        region.enter()
     channel.enable(enable_cycle)
     cycle = channel.first_step(enable_cycle)
 

@@ -41,32 +41,25 @@ class PointerGenerator:
         reader = self.reader
         if reader.pending is not None and reader.pending - reader.read < 26:
             return 26 - (reader.pending - reader.read)
-        if reader.phase is None:
-            return None
         return (reader.phase + 26) % SUPERFRAME_BYTES
 
     def begin_superframe(self, superframe, vt_ok):
-        # Send VT AIS for a VT that is not in NORM
-        if not vt_ok:
+        # Send VT AIS for a VT that is not in NORM or has not yet filled to the centre
+        if not vt_ok or self.reader.waiting:
             self.kind = "ais"
             self.word = vtp.AIS_WORD
             self.pointer = None
             self.ndf_next = True
             self.log.append((superframe, "ais", None, None))
             return
+
         # Re-centre on leaving VT AIS, so the first pointer carries the new data flag
         if self.kind == "ais":
             self.reader.recentre()
 
         # Find where V5 falls after V2
         fill = self.reader.fill()
-        phase = self._offset_zero_phase()
-        if phase is None:
-            self.kind = "ais"
-            self.word = vtp.AIS_WORD
-            self.log.append((superframe, "ais", None, fill))
-            return
-        pointer = (-phase) % SUPERFRAME_BYTES
+        pointer = (-self._offset_zero_phase()) % SUPERFRAME_BYTES
         if pointer != self.expected:
             self.ndf_next = True
 

@@ -9,6 +9,9 @@ PRESET_WINDOW = 0x04
 LOOP_GAIN = 0x05
 GEN_THRESHOLD = 0x06
 
+WINDOW_MIN = 17
+WINDOW_MAX = 24
+
 
 def crc8(data):
     crc = 0
@@ -33,8 +36,8 @@ def packet(address, data, corrupt=False):
 class Registers:
     def __init__(self):
         self.ch_enable = [0xFF, 0xFF, 0xFF, 0x0F]
-        self.preset_window_raw = 14
-        self.loop_gain = 0x03
+        self.preset_window_raw = WINDOW_MIN
+        self.loop_gain = 0x0C
         self.gen_threshold_raw = 4
 
     def write(self, address, data):
@@ -52,7 +55,7 @@ class Registers:
 
     @property
     def preset_window(self):
-        return min(24, max(12, self.preset_window_raw))
+        return min(WINDOW_MAX, max(WINDOW_MIN, self.preset_window_raw))
 
     @property
     def kp(self):

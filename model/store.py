@@ -11,8 +11,10 @@ class Region:
     def __init__(self):
         self.data = [0] * REGION_BYTES
         self.written = 0
-        self.phase = None
         self.readers = []
+
+        # Count the first byte after reset as V5, since the hardware count is never unknown
+        self.phase = SUPERFRAME_BYTES - 1
 
     @property
     def address(self):
@@ -22,7 +24,7 @@ class Region:
         # Track the writer's V5 count
         if is_v5:
             self.phase = 0
-        elif self.phase is not None:
+        else:
             self.phase = (self.phase + 1) % SUPERFRAME_BYTES
 
         # Tell the readers where a new alignment starts
@@ -33,9 +35,16 @@ class Region:
         self.data[self.address] = byte
         self.written += 1
 
+        # Release the readers that have waited for a centre fill
+        for reader in self.readers:
+            if reader.waiting and self.written - reader.read >= CENTRE:
+                reader.waiting = False
+
+    def enter(self):
+        for reader in self.readers:
+            reader.enter()
+
     def next_phase(self):
-        if self.phase is None:
-            return None
         return (self.phase + 1) % SUPERFRAME_BYTES
 
 
@@ -43,8 +52,9 @@ class Reader:
     def __init__(self, region):
         self.region = region
         self.read = 0
-        self.phase = None
+        self.phase = 0
         self.pending = None
+        self.waiting = False
         region.readers.append(self)
 
     def fill(self):
@@ -52,10 +62,16 @@ class Reader:
 
     def recentre(self):
         self.read = self.region.written - CENTRE
-        next_phase = self.region.next_phase()
-        self.phase = None if next_phase is None else (next_phase - CENTRE) % SUPERFRAME_BYTES
+        self.phase = (self.region.next_phase() - CENTRE) % SUPERFRAME_BYTES
         if self.pending is not None and not self.read <= self.pending < self.region.written:
             self.pending = None
+
+    def enter(self):
+        # Skip the stale bytes behind the write address, then wait for a centre fill
+        self.read = self.region.written
+        self.phase = self.region.next_phase()
+        self.pending = None
+        self.waiting = True
 
     def realign(self, address):
         # Keep only the latest realignment not yet reached
@@ -68,8 +84,7 @@ class Reader:
             self.pending = None
         byte = self.region.data[self.read % REGION_BYTES]
         position = self.phase
-        if self.phase is not None:
-            self.phase = (self.phase + 1) % SUPERFRAME_BYTES
+        self.phase = (self.phase + 1) % SUPERFRAME_BYTES
         self.read += 1
         return byte, position
 
@@ -114,10 +129,13 @@ class VtReceiver:
                 self.justification = vtp.STEADY
             elif frame_number == 1:
                 if self.v1 is not None:
+                    before = self.state
                     result = self.interpreter.evaluate((self.v1 << 8) | byte)
                     self.justification = result.justification
                     if result.realign:
                         self.countdown = result.pointer
+                    if before != vtp.NORM and self.state == vtp.NORM:
+                        self.region.enter()
                     self.events.append((frame, result))
                 self.v1 = None
             elif frame_number == 2 and self.state == vtp.NORM and self.justification == vtp.DECREMENT:

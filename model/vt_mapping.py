@@ -144,8 +144,6 @@ class Destuffer:
     def push_at(self, byte, position):
         """Extract the bits of a byte at a known superframe position."""
         self.position = position
-        if position is None:
-            return []
         if position == 0:
             self.c1_zeros = 0
             self.c2_zeros = 0

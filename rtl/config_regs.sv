@@ -21,7 +21,7 @@ module config_regs (
     localparam logic [7:0] ADDR_LOOP_GAIN = 8'h05;
     localparam logic [7:0] ADDR_GEN_THRESHOLD = 8'h06;
 
-    localparam logic [4:0] WINDOW_MIN = 5'd12;
+    localparam logic [4:0] WINDOW_MIN = 5'd17;
     localparam logic [4:0] WINDOW_MAX = 5'd24;
 
     logic [4:0] window_value;
@@ -43,8 +43,8 @@ module config_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ch_enable <= '1;
-            preset_window <= 5'd14;
-            gain_kp <= 4'd3;
+            preset_window <= 5'd17;
+            gain_kp <= 4'd12;
             gain_ki <= 4'd0;
             gen_threshold <= 5'd4;
         end else if (cfg_write) begin

@@ -6,6 +6,7 @@ import os
 import pytest
 
 from model import cases
+from model import packets as pk
 from model import pointer as vtp
 from model.vt_mapping import Destuffer
 
@@ -112,9 +113,20 @@ def test_pointer_events_case(built):
 
 def test_packets_case(built):
     _, _, decoder = built["packets"]
-    assert (decoder.accepted, decoder.rejected) == (7, 1)
+    assert (decoder.accepted, decoder.rejected) == (8, 1)
+
+    # Replay the writes to see the window clamp
+    replay = pk.Registers()
+    windows = []
+    for _, address, data, good in decoder.log:
+        if good and address == pk.PRESET_WINDOW:
+            replay.write(address, data)
+            windows.append((data, replay.preset_window))
+    print(f"PRESET_WINDOW writes and reads: {windows}")
+    assert windows == [(12, 17), (18, 18)]
+
     registers = decoder.registers
-    assert registers.preset_window == 12
+    assert registers.preset_window == 18
     assert (registers.kp, registers.ki, registers.gen_threshold) == (5, 1, 8)
     assert registers.ch_enable == [0xFF, 0xFF, 0xFF, 0x07]
 

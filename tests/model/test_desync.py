@@ -1,13 +1,18 @@
 """Desynchronizer loop and preset tests"""
 
+import math
+
 import pytest
 
 from model import channels_per_lane, nominal_word
 from model import desync
 from model import sts1
-from model.vt_mapping import Mapper
+from model.packets import Registers
+from model.vt_mapping import SUPERFRAME_BYTES, Destuffer, Mapper, map_superframe
 
 F_NOM = 464200065
+KP = Registers().kp
+KI = Registers().ki
 
 
 def test_nominal_words():
@@ -118,14 +123,14 @@ def test_seven_slot_preset_drifts_at_three_lanes(window20):
     assert drifts[7] >= 15
 
 
-def test_pointer_step_through_proportional_term():
-    before = desync.loop_step(0, 0, 144, 3, 0, F_NOM)[2]
-    after = desync.loop_step(0, 0, 145, 3, 0, F_NOM)[2]
+def test_one_byte_of_fill_moves_the_rate_by_71_ppm():
+    before = desync.loop_step(0, 0, 144, KP, KI, F_NOM)[2]
+    after = desync.loop_step(0, 0, 145, KP, KI, F_NOM)[2]
     step_hz = desync.output_rate(after, 4) - desync.output_rate(before, 4)
     ppm = step_hz / 1.544e6 * 1e6
     print(f"one byte of fill moves the rate by {step_hz:.3f} Hz, {ppm:.3f} ppm")
-    assert 0.05 < ppm < 0.5
-    assert desync.loop_constants(3, 0)["byte_step_ppm"] == pytest.approx(ppm)
+    assert 70.5 < ppm < 71.5
+    assert desync.loop_constants(KP, KI)["byte_step_ppm"] == pytest.approx(ppm)
 
 
 def test_natural_frequency_is_a_few_hertz():
@@ -133,11 +138,11 @@ def test_natural_frequency_is_a_few_hertz():
     steps = 14286
     integrator = 0
     for _ in range(steps):
-        integrator = desync.loop_step(0, integrator, 145, 3, 0, F_NOM)[1]
+        integrator = desync.loop_step(0, integrator, 145, KP, KI, F_NOM)[1]
     slope = (desync.output_rate(F_NOM + (integrator >> 8), 4) - 1.544e6) / (steps * 7e-8)
     omega = (slope * 104 / 772) ** 0.5
     natural = omega / 6.283185307
-    constants = desync.loop_constants(3, 0)
+    constants = desync.loop_constants(KP, KI)
     print(f"integral slope {slope:.0f} Hz/s per byte, natural frequency {natural:.2f} Hz, "
           f"damping {constants['damping']:.4f}")
     assert 1 < natural < 5
@@ -145,6 +150,107 @@ def test_natural_frequency_is_a_few_hertz():
 
     # Compare a loop without fraction bits, sixteen times faster
     assert 30 < natural * 16 < 40
+
+
+def fill_step_response(step_bytes, seconds):
+    """Fill error, averaged over each superframe, after the fill jumps by step_bytes.
+
+    The bytes arrive evenly at the nominal rate and carry the bits of a nominal
+    superframe, so only the loop itself shapes the response.
+    """
+    destuffer = Destuffer()
+    table = [len(destuffer.push_at(byte, position)) for position, byte in enumerate(map_superframe([0] * 772, 772))]
+    step = desync.loop_step
+    fill = 144 + step_bytes
+    phase = integrator = credit = position = buffered = total = 0
+    average = 7143
+    trace = []
+
+    for number in range(int(seconds * 1e8) // 7):
+        # Write a byte every 1e8 / 208000 cycles
+        credit += 7 * 208
+        if credit >= 100_000:
+            credit -= 100_000
+            fill += 1
+
+        # Step the loop and read a byte whenever the bits run out
+        phase, integrator, _, carry = step(phase, integrator, fill, KP, KI, F_NOM)
+        if carry:
+            while not buffered:
+                buffered = table[position]
+                position = (position + 1) % SUPERFRAME_BYTES
+                fill -= 1
+            buffered -= 1
+
+        total += fill
+        if number % average == average - 1:
+            trace.append(total / average - 144)
+            total = 0
+    return trace
+
+
+def undershoot(damping):
+    """Undershoot of a fill step, as a fraction of the step, for a given damping."""
+    root = math.sqrt(1 - damping**2)
+    angle = math.pi - math.atan2(2 * damping * root, 1 - 2 * damping**2)
+    return math.exp(-damping * angle / root) * (damping / root * math.sin(angle) - math.cos(angle))
+
+
+def test_closed_loop_damping_from_a_fill_step():
+    step_bytes = 64
+    trace = fill_step_response(step_bytes, 0.2)
+    print("fill error every 10 ms:", [round(error, 1) for error in trace[::20]])
+
+    # Find the zero crossing and the undershoot
+    period = 0.0005
+    crossing = next(number for number, error in enumerate(trace) if error < 0)
+    before, after = trace[crossing - 1], trace[crossing]
+    zero_time = (crossing - 0.5 + before / (before - after)) * period
+    lowest = min(trace)
+    assert trace.index(lowest) < len(trace) - 10
+
+    # Solve for the damping, then the natural frequency
+    low, high = 0.1, 0.95
+    for _ in range(40):
+        middle = (low + high) / 2
+        if undershoot(middle) > -lowest / step_bytes:
+            low = middle
+        else:
+            high = middle
+    damping = (low + high) / 2
+    root = math.sqrt(1 - damping**2)
+    natural = math.atan2(root, damping) / (root * zero_time) / (2 * math.pi)
+
+    constants = desync.loop_constants(KP, KI)
+    print(f"zero crossing at {zero_time * 1e3:.1f} ms, undershoot {lowest:.1f} bytes: damping {damping:.3f}, "
+          f"natural frequency {natural:.3f} Hz; the linear loop gives {constants['damping']:.3f} and "
+          f"{constants['natural_hz']:.3f} Hz")
+    assert damping == pytest.approx(constants["damping"], abs=0.03)
+    assert natural == pytest.approx(constants["natural_hz"], rel=0.03)
+    assert 0.45 < damping < 0.6
+
+
+def test_channel_waits_for_fresh_bytes_after_entry():
+    window = 17
+    enter = 3_000_000
+    stale_source = sts1.VtSource(Mapper(seed=99), pointer=70)
+    stale = sts1.write_timeline(stale_source, 3, 100, 40, enter - 500_000)
+    fresh, mapper = steady_timeline(enter + 20_000, 80)
+    run_until = enter + 900_000
+    channel = desync.run(stale + fresh, run_until, enter, enter=True, fast_preset=True, window=window)
+
+    # Preset only once the fresh bytes reach the centre fill
+    centre_write = fresh[143][0]
+    preset_cycle, count, _ = channel.presets[0]
+    print(f"144th fresh byte at {centre_write}, preset at {preset_cycle} with count {count}, "
+          f"{len(channel.bits)} bits after it")
+    assert len(channel.presets) == 1
+    assert preset_cycle >= -(-centre_write // 2**window) * 2**window + 2**window
+    assert abs(count - 1.544e6 * 2**window / 1e8) <= 16
+
+    # Send only fresh bits after the preset
+    assert len(channel.bits) > 3000
+    assert contiguous(channel.bits, mapper.history)
 
 
 def test_preset_with_window_24_starts_the_channel():

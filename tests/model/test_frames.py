@@ -165,6 +165,40 @@ def test_generator_words_follow_the_justification():
     assert {generator.slot(frame_number, 0) for frame_number in range(4)} == {0xFF}
 
 
+def test_generator_sends_ais_until_fresh_bytes_fill_the_centre():
+    region = Region()
+    for number in range(400):
+        region.write(0xEE, number % 104 == 0)
+    generator = gen.PointerGenerator(region, 4)
+    generator.begin_superframe(0, True)
+    assert generator.kind == "ndf"
+
+    # Enter NORM with stale bytes behind the write address
+    region.enter()
+    entry = region.written
+    kinds = []
+    sent = []
+    written = 0
+    for superframe in range(1, 6):
+        generator.begin_superframe(superframe, True)
+        kinds.append(generator.kind)
+        if generator.kind != "ais":
+            assert generator.reader.read >= entry
+        for frame_number in range(4):
+            for slot in range(27):
+                byte = generator.slot(frame_number, slot)
+                if generator.kind != "ais" and slot:
+                    sent.append(byte)
+
+        # Write one superframe of fresh bytes with a new V5
+        for _ in range(104):
+            region.write(written % 200, written % 104 == 30, written == 30)
+            written += 1
+    print(f"generator after the entry: {kinds}")
+    assert kinds[:2] == ["ais", "ais"] and kinds[2] == "ndf"
+    assert 0xEE not in sent
+
+
 def test_transmit_path_end_to_end():
     words, _ = build(frames=40)
     tx, receivers, transmitter = gen.simulate(words, 38, threshold=2, tx_ppm=8000)
@@ -191,6 +225,5 @@ def test_transmit_path_end_to_end():
         justified += kinds.count("increment")
         sent = bytes(byte for byte, _ in receivers[vt].written)
         seen = tx_receivers[vt].written
-        flags = [index for index, (_, v5) in enumerate(seen) if v5]
-        assert bytes(byte for byte, _ in seen[flags[1]:]) in sent
+        assert bytes(byte for byte, _ in seen) in sent
     assert justified >= 28

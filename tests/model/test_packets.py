@@ -22,6 +22,7 @@ VECTORS = [
     ([0x80], 0x89),
     ([0xFF, 0xFF], 0x24),
     ([pk.PRESET_WINDOW, 0x0C], 0x70),
+    ([pk.PRESET_WINDOW, 0x10], 0x24),
     ([pk.LOOP_GAIN, 0x15], 0x2A),
     ([pk.CH_ENABLE0, 0xF0], 0xDE),
     ([pk.GEN_THRESHOLD, 0x08], 0x46),
@@ -53,10 +54,10 @@ def feed(decoder, bytes_in, first_frame=0):
 
 def test_decoder_writes_and_counts():
     decoder = pk.PacketDecoder()
-    feed(decoder, [0x00, 0x00] + pk.packet(pk.PRESET_WINDOW, 12) + [0x00] + pk.packet(pk.LOOP_GAIN, 0x15))
+    feed(decoder, [0x00, 0x00] + pk.packet(pk.PRESET_WINDOW, 18) + [0x00] + pk.packet(pk.LOOP_GAIN, 0x15))
     assert decoder.accepted == 2
     assert decoder.rejected == 0
-    assert decoder.registers.preset_window == 12
+    assert decoder.registers.preset_window == 18
     assert decoder.registers.kp == 5
     assert decoder.registers.ki == 1
 
@@ -86,15 +87,21 @@ def test_decoder_hunts_again_after_a_packet():
 
 def test_register_limits():
     registers = pk.Registers()
-    assert (registers.preset_window, registers.kp, registers.ki, registers.gen_threshold) == (14, 3, 0, 4)
-    registers.write(pk.PRESET_WINDOW, 5)
-    assert registers.preset_window == 12
-    registers.write(pk.PRESET_WINDOW, 0xFF)
-    assert registers.preset_window == 24
+    assert (registers.preset_window, registers.kp, registers.ki, registers.gen_threshold) == (17, 12, 0, 4)
+
+    # Clamp the preset window to 17 to 24
+    for data, window in [(5, 17), (12, 17), (16, 17), (17, 17), (18, 18), (24, 24), (25, 24), (0xFF, 24)]:
+        registers.write(pk.PRESET_WINDOW, data)
+        assert registers.preset_window == window
+        print(f"PRESET_WINDOW written {data:#04x} reads {window}")
+
+    # Clamp the generator threshold to 1 to 31
     registers.write(pk.GEN_THRESHOLD, 0)
     assert registers.gen_threshold == 1
     registers.write(pk.GEN_THRESHOLD, 0x3F)
     assert registers.gen_threshold == 31
+
+    # Keep only the four enables of the last register
     registers.write(pk.CH_ENABLE3, 0xF7)
     assert registers.ch_enable[3] == 0x07
     assert not registers.channel_enabled(27)

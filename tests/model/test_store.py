@@ -113,3 +113,51 @@ def test_nothing_is_written_outside_norm():
     count = len(receiver.written)
     feed(receiver, slots_of_superframe(vtp.AIS_WORD, [0xFF] * 104))
     assert len(receiver.written) == count
+
+
+def test_entry_to_norm_skips_the_stale_bytes():
+    region = Region()
+    reader = Reader(region)
+    write_stream(region, 500)
+    reader.recentre()
+
+    # Start at the write address and wait for a centre fill
+    region.enter()
+    entry = region.written
+    assert reader.waiting and reader.read == entry and reader.fill() == 0
+    for number in range(CENTRE - 1):
+        region.write(0x40 + number % 64, False)
+    assert reader.waiting
+    region.write(0x40, False)
+    assert not reader.waiting and reader.fill() == CENTRE
+    print(f"reader released {region.written - entry} bytes after the entry")
+
+    # Read only bytes written after the entry
+    assert [reader.next()[0] for _ in range(CENTRE)] == [0x40 + number % 64 for number in range(CENTRE - 1)] + [0x40]
+
+
+def test_receiver_enters_its_readers_on_norm_only():
+    receiver = VtReceiver()
+    reader = Reader(receiver.region)
+    write_stream(receiver.region, 300)
+    reader.recentre()
+
+    # Enter NORM on a new pointer and release at the centre fill
+    feed(receiver, slots_of_superframe(vtp.new_data_word(10), range(104)))
+    assert reader.waiting and reader.read == 300
+    feed(receiver, slots_of_superframe(vtp.word(10), range(104)))
+    assert not reader.waiting and reader.read == 300
+
+    # Stay released while the VT stays in NORM
+    reader.recentre()
+    feed(receiver, slots_of_superframe(vtp.new_data_word(40), range(104)))
+    assert not reader.waiting
+
+    # Enter again after AIS
+    for _ in range(3):
+        feed(receiver, slots_of_superframe(vtp.AIS_WORD, [0xFF] * 104))
+    assert receiver.state == vtp.AIS
+    written = receiver.region.written
+    feed(receiver, slots_of_superframe(vtp.new_data_word(40), range(104)))
+    assert reader.waiting and reader.read == written
+    print(f"entries seen at 300 and {written} bytes")

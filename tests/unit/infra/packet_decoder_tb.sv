@@ -118,8 +118,8 @@ module packet_decoder_tb;
 
         $display("check the reset values");
         expect_value("ch_enable", ch_enable, 28'hFFFFFFF);
-        expect_value("preset_window", preset_window, 14);
-        expect_value("gain_kp", gain_kp, 3);
+        expect_value("preset_window", preset_window, 17);
+        expect_value("gain_kp", gain_kp, 12);
         expect_value("gain_ki", gain_ki, 0);
         expect_value("gen_threshold", gen_threshold, 4);
 
@@ -136,7 +136,7 @@ module packet_decoder_tb;
         send_packet(8'h05, 8'h21, 1'b1);
         expect_value("packets_good", packets_good, 1);
         expect_value("packets_bad", packets_bad, 1);
-        expect_value("gain_kp", gain_kp, 3);
+        expect_value("gain_kp", gain_kp, 12);
         expect_value("writes", writes, 1);
 
         $display("start byte inside a packet and packets back to back");
@@ -155,7 +155,7 @@ module packet_decoder_tb;
 
         $display("clamped fields");
         send_packet(8'h04, 8'd5);
-        expect_value("preset_window low", preset_window, 12);
+        expect_value("preset_window low", preset_window, 17);
         send_packet(8'h04, 8'd30);
         expect_value("preset_window high", preset_window, 24);
         send_packet(8'h06, 8'd0);
@@ -192,7 +192,7 @@ module packet_decoder_tb;
         send_f1(crc_serial({8'h05, 8'h33}));
         repeat (3) @(posedge clk);
         expect_value("packets_good after reset", packets_good, 0);
-        expect_value("gain_kp after reset", gain_kp, 3);
+        expect_value("gain_kp after reset", gain_kp, 12);
 
         if (errors == 0) begin
             $display("PASS packet_decoder_tb");
