@@ -17,7 +17,7 @@ module destuffer (
     input  logic [6:0]  position,
     input  logic        realign_pending,
     input  logic [8:0]  realign_target,
-    input  logic [15:0] queue,
+    input  logic [15:0] bit_queue,
     input  logic [4:0]  queue_count,
     input  logic [1:0]  c1_zeros,
     input  logic [1:0]  c2_zeros,
@@ -27,7 +27,7 @@ module destuffer (
     output logic [6:0]  next_position,
     output logic        next_realign_pending,
     output logic [8:0]  next_realign_target,
-    output logic [15:0] next_queue,
+    output logic [15:0] next_bit_queue,
     output logic [4:0]  next_queue_count,
     output logic [1:0]  next_c1_zeros,
     output logic [1:0]  next_c2_zeros,
@@ -46,6 +46,7 @@ module destuffer (
     localparam logic [2:0] MODE_TRACK = 3'd4;
     localparam logic [2:0] MODE_HOLD = 3'd5;
     localparam logic [2:0] MODE_HOLDOVER = 3'd6;
+    localparam logic [2:0] MODE_FILL = 3'd7;
 
     localparam logic [8:0] REGION_BYTES = 9'd288;
     localparam logic [8:0] CENTRE_FILL = 9'd144;
@@ -56,6 +57,7 @@ module destuffer (
     logic [9:0]  fill_difference;
     logic        out_of_window;
     logic        recentre;
+    logic        fresh;
     logic        wanted;
     logic        realign_reached;
     logic [6:0]  byte_pos;
@@ -69,6 +71,8 @@ module destuffer (
     logic [4:0]  kept_count;
     logic [8:0]  centre_addr;
     logic [6:0]  centre_position;
+    logic [8:0]  start_addr;
+    logic [6:0]  start_position;
     logic [1:0]  voted_c1_zeros;
     logic [1:0]  voted_c2_zeros;
 
@@ -146,10 +150,10 @@ module destuffer (
     // so the queue keeps only the newest 16 and a bit is ready at the first carry.
     always_comb begin
         case (push_count)
-            4'd1: pushed_queue = {queue[14:0], push_bits[0]};
-            4'd2: pushed_queue = {queue[13:0], push_bits[1:0]};
-            4'd8: pushed_queue = {queue[7:0], push_bits};
-            default: pushed_queue = queue;
+            4'd1: pushed_queue = {bit_queue[14:0], push_bits[0]};
+            4'd2: pushed_queue = {bit_queue[13:0], push_bits[1:0]};
+            4'd8: pushed_queue = {bit_queue[7:0], push_bits};
+            default: pushed_queue = bit_queue;
         endcase
         pushed_count = {1'b0, popped_count} + {2'd0, push_count};
         kept_count = (pushed_count > 6'd16) ? 5'd16 : pushed_count[4:0];
@@ -160,9 +164,12 @@ module destuffer (
     assign counted_bits = (mode == MODE_COUNT) ? push_count : 4'd0;
 
     // Choose the next mode
+    // A fresh start waits in FILL for the centre fill before it presets, and the
+    // re-centre out of the fill window goes straight to WAIT.
     always_comb begin
         next_mode = mode;
         recentre = 1'b0;
+        fresh = 1'b0;
         if (!enable) begin
             next_mode = MODE_OFF;
         end else begin
@@ -171,8 +178,16 @@ module destuffer (
                     if (!vt_ok) begin
                         next_mode = MODE_HOLD;
                     end else if (!busy) begin
-                        next_mode = MODE_WAIT;
+                        next_mode = MODE_FILL;
                         recentre = 1'b1;
+                        fresh = 1'b1;
+                    end
+                end
+                MODE_FILL: begin
+                    if (!vt_ok) begin
+                        next_mode = MODE_HOLD;
+                    end else if (fill >= CENTRE_FILL) begin
+                        next_mode = MODE_WAIT;
                     end
                 end
                 MODE_WAIT, MODE_COUNT: begin
@@ -193,8 +208,9 @@ module destuffer (
                 end
                 default: begin
                     if (vt_ok && !busy) begin
-                        next_mode = MODE_WAIT;
+                        next_mode = MODE_FILL;
                         recentre = 1'b1;
+                        fresh = 1'b1;
                     end
                 end
             endcase
@@ -221,6 +237,8 @@ module destuffer (
     end
 
     // Compute the re-centred read point
+    // A fresh start skips the stale bytes: it reads on from the write address
+    // with the write side's V5 count.
     always_comb begin
         if (wr_ptr >= CENTRE_FILL) begin
             centre_addr = wr_ptr - CENTRE_FILL;
@@ -232,19 +250,23 @@ module destuffer (
         end else begin
             centre_position = wr_phase + 7'd64;
         end
+        start_addr = fresh ? wr_ptr : centre_addr;
+        start_position = fresh ? wr_phase : centre_position;
     end
 
     // Move the read point
     // A realignment seen in this cycle replaces a pending one unless this very
     // read reaches it. A re-centre can land after the first C votes of a
     // superframe, so the vote count restarts at one zero and the S bits follow
-    // the majority of the votes still to come, a tie read as data.
+    // the majority of the votes still to come, a tie read as data. The write
+    // phase already counts from every V5 written, so a fresh start keeps no
+    // realignment: its V5 lies behind the new read address.
     always_comb begin
         next_c1_zeros = voted_c1_zeros;
         next_c2_zeros = voted_c2_zeros;
         next_rd_addr = rd_addr;
         next_position = position;
-        next_queue = pushed_queue;
+        next_bit_queue = pushed_queue;
         next_queue_count = kept_count;
         next_realign_pending = realign_pending;
         next_realign_target = realign_target;
@@ -253,10 +275,10 @@ module destuffer (
             next_realign_target = realign_addr;
         end
         if (recentre) begin
-            next_rd_addr = centre_addr;
-            next_position = centre_position;
+            next_rd_addr = start_addr;
+            next_position = start_position;
             next_queue_count = '0;
-            next_realign_pending = realign_hit;
+            next_realign_pending = realign_hit && !fresh;
             next_c1_zeros = 2'd1;
             next_c2_zeros = 2'd1;
         end else if (request) begin

@@ -13,7 +13,7 @@ module destuffer_channel (
     input  logic [6:0]  next_position,
     input  logic        next_realign_pending,
     input  logic [8:0]  next_realign_target,
-    input  logic [15:0] next_queue,
+    input  logic [15:0] next_bit_queue,
     input  logic [4:0]  next_queue_count,
     input  logic [1:0]  next_c1_zeros,
     input  logic [1:0]  next_c2_zeros,
@@ -22,7 +22,7 @@ module destuffer_channel (
     output logic [6:0]  position,
     output logic        realign_pending,
     output logic [8:0]  realign_target,
-    output logic [15:0] queue,
+    output logic [15:0] bit_queue,
     output logic [4:0]  queue_count,
     output logic [1:0]  c1_zeros,
     output logic [1:0]  c2_zeros,
@@ -58,14 +58,14 @@ module destuffer_channel (
         if (!rst_n) begin
             rd_addr <= '0;
             position <= '0;
-            queue <= '0;
+            bit_queue <= '0;
             queue_count <= '0;
             c1_zeros <= '0;
             c2_zeros <= '0;
         end else if (sample) begin
             rd_addr <= next_rd_addr;
             position <= next_position;
-            queue <= next_queue;
+            bit_queue <= next_bit_queue;
             queue_count <= next_queue_count;
             c1_zeros <= next_c1_zeros;
             c2_zeros <= next_c2_zeros;

@@ -5,7 +5,7 @@ module desync_lane_tb #(
     parameter int WINDOW = 16,
     parameter int KP = 14,
     parameter int KI = 0,
-    parameter int RUN_CYCLES = 400000,
+    parameter int RUN_CYCLES = 800000,
     parameter int SCENARIO = 0
 );
 
@@ -17,10 +17,29 @@ module desync_lane_tb #(
 
     // Scenario 0 gives each channel its own case, scenario 1 runs presets only,
     // scenario 2 drives the loop out of its window with strong gains.
+    localparam int CH_REPLACE = 1;
+    localparam int CH_DARK = 2;
     localparam int CH_STUFF_CYCLE = 3;
     localparam int CH_HOLD = 4;
     localparam int CH_LATE = 5;
     localparam int CH_REALIGN = 6;
+
+    // Scenario 0 timeline in cycles, for a 2^16 cycle window
+    localparam longint LATE_ENABLE_AT = 50000;
+    localparam longint REALIGN_AT = 280000;
+    localparam longint DARK_DISABLE_AT = 300000;
+    localparam longint DARK_LOSS_AT = 310000;
+    localparam longint REPLACE_FIRST_AT = 320000;
+    localparam longint REPLACE_SECOND_AT = 325000;
+    localparam longint DARK_ENABLE_AT = 330000;
+    localparam longint DARK_RETURN_AT = 350000;
+    localparam longint DARK_REALIGN_AT = 355000;
+    localparam longint HOLD_LOSS_AT = 380000;
+    localparam longint HOLD_RETURN_AT = 405000;
+    localparam longint TIMELINE_END = 700000;
+
+    // Count a byte as stale when written this many cycles before a fresh start was seen
+    localparam longint STALE_MARGIN = 8;
 
     logic                         clk = 1'b0;
     logic                         rst_n = 1'b0;
@@ -97,10 +116,13 @@ module desync_lane_tb #(
     int         superframe [CHANNELS];
     bit         s1_data [CHANNELS];
     bit         s2_data [CHANNELS];
+    longint     written_at [CHANNELS][REGION];
     bit         source_on [CHANNELS];
     int         stuff_pattern [CHANNELS];
     int         byte_rate [CHANNELS];
-    int         realign_at = -1;
+    longint     realign_at [CHANNELS];
+    bit         realign_moves [CHANNELS];
+    int         replaced [CHANNELS];
 
     // Take the next DS1 bit of a source
     function automatic bit next_bit(input int k);
@@ -180,27 +202,19 @@ module desync_lane_tb #(
             byte_rate[k] = 104;
             s1_data[k] = 1'b1;
             s2_data[k] = 1'b0;
+            realign_at[k] = -1;
+            realign_moves[k] = 1'b1;
+            replaced[k] = 0;
+
+            // Leave stale bytes in the region, which no reader may take
             for (int a = 0; a < REGION; a++) begin
-                region_byte[k][a] = 8'h00;
+                region_byte[k][a] = 8'($urandom);
                 region_bits[k][a] = 0;
+                written_at[k][a] = -1000000;
             end
         end
         if (SCENARIO == 0) begin
             stuff_pattern[CH_STUFF_CYCLE] = 3;
-        end
-
-        // Fill every region once, so the first re-centre finds a real stream
-        for (int k = 0; k < CHANNELS; k++) begin
-            for (int n = 0; n < REGION; n++) begin
-                int bits;
-                if (write_pos[k] == 0) begin
-                    choose_stuffing(k);
-                end
-                region_byte[k][write_addr[k]] = make_byte(k, write_pos[k], bits);
-                region_bits[k][write_addr[k]] = bits;
-                write_addr[k] = (write_addr[k] + 1) % REGION;
-                write_pos[k] = (write_pos[k] + 1) % 104;
-            end
         end
     end
 
@@ -212,31 +226,51 @@ module desync_lane_tb #(
     end
 
     // Write one byte per 50000/104 cycles
+    // A lost VT writes nothing while its DS1 runs on upstream, so the bytes
+    // behind the write address are stale when it returns.
     always @(posedge clk) begin
         realign_valid <= 1'b0;
         if (rst_n) begin
             for (int k = 0; k < CHANNELS; k++) begin
                 byte_timer[k] = byte_timer[k] + byte_rate[k];
                 if (byte_timer[k] >= SUPERFRAME_CYCLES) begin
+                    int bits;
+                    logic [7:0] value;
                     byte_timer[k] = byte_timer[k] - SUPERFRAME_CYCLES;
-                    if (source_on[k]) begin
-                        int bits;
-                        if (SCENARIO == 0 && k == CH_REALIGN && realign_at >= 0 && cycle >= realign_at) begin
-                            // Start a new alignment at this byte
+
+                    // Announce a V5 at this byte, away from the current one
+                    if (source_on[k] && realign_at[k] >= 0 && cycle >= realign_at[k] && write_pos[k] != 0) begin
+                        if (dut.channel_pending[k]) begin
+                            replaced[k]++;
+                            $display("cycle %0d: channel %0d replaces its realignment at address %0d, not yet reached",
+                                     cycle, k, dut.channel_target[k]);
+                        end
+                        if (realign_moves[k]) begin
                             write_pos[k] = 0;
-                            realign_at = -1;
-                            realign_valid <= 1'b1;
-                            realign_vt <= 5'(k);
-                            realign_addr <= 9'(write_addr[k]);
+                        end
+                        realign_at[k] = -1;
+                        realign_valid <= 1'b1;
+                        realign_vt <= 5'(k);
+                        realign_addr <= 9'(write_addr[k]);
+                        if (realign_moves[k]) begin
                             $display("cycle %0d: channel %0d realigns at address %0d", cycle, k, write_addr[k]);
+                        end else begin
+                            $display("cycle %0d: channel %0d realigns at address %0d with no V5 there", cycle, k,
+                                     write_addr[k]);
                         end
-                        if (write_pos[k] == 0) begin
-                            choose_stuffing(k);
-                        end
-                        region_byte[k][write_addr[k]] = make_byte(k, write_pos[k], bits);
+                    end
+
+                    // Make the byte and store it while the VT is up
+                    if (write_pos[k] == 0) begin
+                        choose_stuffing(k);
+                    end
+                    value = make_byte(k, write_pos[k], bits);
+                    write_pos[k] = (write_pos[k] + 1) % 104;
+                    if (source_on[k]) begin
+                        region_byte[k][write_addr[k]] = value;
                         region_bits[k][write_addr[k]] = bits;
+                        written_at[k][write_addr[k]] = cycle;
                         write_addr[k] = (write_addr[k] + 1) % REGION;
-                        write_pos[k] = (write_pos[k] + 1) % 104;
                     end
                 end
             end
@@ -253,11 +287,13 @@ module desync_lane_tb #(
     longint   reads_of [CHANNELS];
     int       window_bits [CHANNELS];
     longint   count_start [CHANNELS];
+    longint   fresh_at [CHANNELS];
 
     initial begin
         for (int k = 0; k < CHANNELS; k++) begin
             window_bits[k] = 0;
             reads_of[k] = 0;
+            fresh_at[k] = 0;
         end
     end
 
@@ -286,6 +322,9 @@ module desync_lane_tb #(
                 reads_of[return_vt]++;
                 if (!ch_enable[return_vt]) begin
                     fail($sformatf("read for disabled channel %0d", return_vt));
+                end
+                if (written_at[return_vt][return_addr] < fresh_at[return_vt] - STALE_MARGIN) begin
+                    fail($sformatf("channel %0d reads the stale byte at %0d", return_vt, return_addr));
                 end
             end else begin
                 grant_wait--;
@@ -395,6 +434,7 @@ module desync_lane_tb #(
     localparam int MODE_TRACK = 4;
     localparam int MODE_HOLD = 5;
     localparam int MODE_HOLDOVER = 6;
+    localparam int MODE_FILL = 7;
 
     typedef struct {
         logic [31:0] phase;
@@ -431,7 +471,7 @@ module desync_lane_tb #(
                 r.carry = 0;
                 return r;
             end
-            MODE_WAIT: integ = 0;
+            MODE_WAIT, MODE_FILL: integ = 0;
             MODE_COUNT: integ = longint'(integrator) + delta;
             MODE_LOAD: begin
                 count = longint'(integrator) + delta;
@@ -553,6 +593,8 @@ module desync_lane_tb #(
     int     mode_e6 [CHANNELS];
     bit     from_queue [CHANNELS];
     longint recentres [CHANNELS];
+    longint fresh_starts [CHANNELS];
+    longint fresh_matched [CHANNELS];
     int     last_mode [CHANNELS];
 
     initial begin
@@ -562,9 +604,21 @@ module desync_lane_tb #(
             matched_bits[k] = 0;
             track_bits[k] = 0;
             recentres[k] = 0;
+            fresh_starts[k] = 0;
+            fresh_matched[k] = 0;
             last_mode[k] = MODE_OFF;
         end
     end
+
+    // Name the modes that a fresh start leaves
+    function automatic bit idle_mode(input int mode);
+        return mode == MODE_OFF || mode == MODE_HOLD || mode == MODE_HOLDOVER;
+    endfunction
+
+    // Measure a channel's fill from its read point
+    function automatic int channel_fill(input int k);
+        return (int'(wr_ptr[k*9 +: 9]) - int'(dut.channel_addr[k]) + REGION) % REGION;
+    endfunction
 
     // Find where the first output bits sit in the source
     function automatic int find_alignment(input int k);
@@ -594,7 +648,8 @@ module desync_lane_tb #(
         if (rst_n) begin
             // Count the bits of bytes taken in by steps of the counting window
             for (int k = 0; k < CHANNELS; k++) begin
-                if (int'(dut.channel_mode[k]) == MODE_WAIT || int'(dut.channel_mode[k]) == MODE_OFF) begin
+                if (int'(dut.channel_mode[k]) == MODE_WAIT || int'(dut.channel_mode[k]) == MODE_FILL ||
+                    int'(dut.channel_mode[k]) == MODE_OFF) begin
                     window_bits[k] = 0;
                     count_start[k] = cycle;
                 end else if (int'(dut.channel_mode[k]) == MODE_COUNT && dut.valid_e1 && dut.held &&
@@ -606,11 +661,21 @@ module desync_lane_tb #(
                 int m;
                 m = int'(dut.channel_mode[k]);
                 if (m != last_mode[k]) begin
-                    if (m == MODE_WAIT && last_mode[k] != MODE_OFF) begin
+                    // Tell a fresh start from a re-centre out of the fill window
+                    if (idle_mode(last_mode[k]) && !idle_mode(m)) begin
+                        fresh_starts[k]++;
+                        fresh_at[k] = cycle;
+                        fresh_matched[k] = 0;
+                    end else if (m == MODE_WAIT && last_mode[k] != MODE_FILL) begin
                         recentres[k]++;
                     end
-                    $display("cycle %0d: channel %0d mode %0d -> %0d, read address %0d", cycle, k, last_mode[k], m,
-                             dut.channel_addr[k]);
+
+                    // Count only from the centre fill
+                    if (m == MODE_COUNT && channel_fill(k) < 144) begin
+                        fail($sformatf("channel %0d counts from a fill of %0d bytes", k, channel_fill(k)));
+                    end
+                    $display("cycle %0d: channel %0d mode %0d -> %0d, read address %0d, fill %0d", cycle, k,
+                             last_mode[k], m, dut.channel_addr[k], channel_fill(k));
                     last_mode[k] = m;
                 end
             end
@@ -640,6 +705,7 @@ module desync_lane_tb #(
                             end else begin
                                 matched_at[k] += 48;
                                 matched_bits[k] += 48;
+                                fresh_matched[k] += 48;
                             end
                         end
                     end else if (matched_at[k] >= 0) begin
@@ -648,6 +714,7 @@ module desync_lane_tb #(
                         end
                         matched_at[k]++;
                         matched_bits[k]++;
+                        fresh_matched[k]++;
                     end
                 end else if (ds1_clk[k] && mode_e6[k] != MODE_TRACK && ds1_data[k] != 1'b1) begin
                     fail($sformatf("channel %0d sends a zero outside tracking", k));
@@ -657,6 +724,13 @@ module desync_lane_tb #(
     end
 
     // Scenario
+
+    // Wait for a cycle of the timeline
+    task automatic wait_until(input longint at);
+        while (cycle < at) begin
+            @(posedge clk);
+        end
+    endtask
 
     initial begin
         ch_enable = '1;
@@ -689,8 +763,11 @@ module desync_lane_tb #(
         #1 rst_n = 1'b1;
 
         if (SCENARIO == 0) begin
+            longint dark_reads;
+            longint dark_pulses;
+
             // Enable the late channel after its pins were checked at 0
-            repeat (run_cycles / 8) @(posedge clk);
+            wait_until(LATE_ENABLE_AT);
             if (ds1_data[CH_LATE] || pulses[CH_LATE] != 0 || reads_of[CH_LATE] != 0) begin
                 fail("disabled channel was not quiet");
             end
@@ -698,19 +775,62 @@ module desync_lane_tb #(
             $display("cycle %0d: channel %0d enabled", cycle, CH_LATE);
 
             // Realign one channel while it tracks
-            repeat (run_cycles / 2 - run_cycles / 8) @(posedge clk);
-            realign_at = int'(cycle) + 10;
+            wait_until(REALIGN_AT);
+            realign_at[CH_REALIGN] = cycle;
 
-            // Lose and regain one VT
-            repeat (run_cycles / 8) @(posedge clk);
+            // Disable one channel and lose its VT
+            wait_until(DARK_DISABLE_AT);
+            #1 ch_enable[CH_DARK] = 1'b0;
+            $display("cycle %0d: channel %0d disabled", cycle, CH_DARK);
+            wait_until(DARK_LOSS_AT);
+            #1 vt_ok[CH_DARK] = 1'b0;
+            source_on[CH_DARK] = 1'b0;
+            $display("cycle %0d: channel %0d VT lost", cycle, CH_DARK);
+
+            // Replace a realignment before the reader reaches it
+            // The first one has no V5 in the data, so only a reader that skips
+            // it stays in step with the source.
+            wait_until(REPLACE_FIRST_AT);
+            realign_moves[CH_REPLACE] = 1'b0;
+            realign_at[CH_REPLACE] = cycle;
+            while (realign_at[CH_REPLACE] >= 0) begin
+                @(posedge clk);
+            end
+            wait_until(REPLACE_SECOND_AT);
+            realign_moves[CH_REPLACE] = 1'b1;
+            realign_at[CH_REPLACE] = cycle;
+
+            // Enable the dark channel while its VT is still down
+            wait_until(DARK_ENABLE_AT);
+            #1 ch_enable[CH_DARK] = 1'b1;
+            $display("cycle %0d: channel %0d enabled with its VT down", cycle, CH_DARK);
+            repeat (100) @(posedge clk);
+            dark_reads = reads_of[CH_DARK];
+            dark_pulses = pulses[CH_DARK];
+
+            // Bring the VT back, then realign it before the reader starts
+            wait_until(DARK_RETURN_AT);
+            if (reads_of[CH_DARK] != dark_reads || pulses[CH_DARK] == dark_pulses ||
+                last_mode[CH_DARK] != MODE_HOLD) begin
+                fail($sformatf("channel %0d with its VT down: %0d reads, %0d pulses, mode %0d", CH_DARK,
+                               reads_of[CH_DARK] - dark_reads, pulses[CH_DARK] - dark_pulses, last_mode[CH_DARK]));
+            end
+            #1 vt_ok[CH_DARK] = 1'b1;
+            source_on[CH_DARK] = 1'b1;
+            $display("cycle %0d: channel %0d VT back", cycle, CH_DARK);
+            wait_until(DARK_REALIGN_AT);
+            realign_at[CH_DARK] = cycle;
+
+            // Lose and regain one VT while its channel tracks
+            wait_until(HOLD_LOSS_AT);
             #1 vt_ok[CH_HOLD] = 1'b0;
             source_on[CH_HOLD] = 1'b0;
             $display("cycle %0d: channel %0d VT lost", cycle, CH_HOLD);
-            repeat (run_cycles / 16) @(posedge clk);
+            wait_until(HOLD_RETURN_AT);
             #1 vt_ok[CH_HOLD] = 1'b1;
             source_on[CH_HOLD] = 1'b1;
             $display("cycle %0d: channel %0d VT back", cycle, CH_HOLD);
-            repeat (run_cycles / 4 - run_cycles / 16) @(posedge clk);
+            wait_until((run_cycles > TIMELINE_END) ? run_cycles : TIMELINE_END);
 
             // Disable one channel and see its pins drop
             #1 ch_enable[0] = 1'b0;
@@ -753,8 +873,9 @@ module desync_lane_tb #(
         $display("summary: %0d model checks, %0d read-after-write checks, %0d preset loads, %0d saturated steps",
                  model_checks, raw_checks, load_steps, saturated_steps);
         for (int k = 0; k < CHANNELS; k++) begin
-            $display("channel %0d: %0d pulses, %0d tracking bits, %0d matched, %0d reads, %0d re-centres, mode %0d",
-                     k, pulses[k], track_bits[k], matched_bits[k], reads_of[k], recentres[k], last_mode[k]);
+            $display("channel %0d: %0d pulses, %0d tracking bits, %0d matched, %0d reads, %0d fresh starts, %0d re-centres, mode %0d",
+                     k, pulses[k], track_bits[k], matched_bits[k], reads_of[k], fresh_starts[k], recentres[k],
+                     last_mode[k]);
         end
         if (model_checks == 0 || raw_checks == 0) begin
             fail("checkers did not run");
@@ -764,9 +885,22 @@ module desync_lane_tb #(
                 if (matched_bits[k] < 1000) begin
                     fail($sformatf("channel %0d matched only %0d bits", k, matched_bits[k]));
                 end
+                if (recentres[k] != 0) begin
+                    fail($sformatf("channel %0d re-centred", k));
+                end
+                if (realign_at[k] >= 0) begin
+                    fail($sformatf("channel %0d did not realign", k));
+                end
             end
-            if (recentres[CH_HOLD] != 1) begin
-                fail("VT loss did not give exactly one re-centre");
+            if (fresh_starts[CH_HOLD] != 2 || fresh_starts[CH_DARK] != 2) begin
+                fail("a VT return did not give exactly one fresh start");
+            end
+            if (fresh_matched[CH_HOLD] < 1000 || fresh_matched[CH_DARK] < 1000) begin
+                fail($sformatf("after their VT returned, channel %0d matched %0d bits and channel %0d %0d bits",
+                               CH_HOLD, fresh_matched[CH_HOLD], CH_DARK, fresh_matched[CH_DARK]));
+            end
+            if (replaced[CH_REPLACE] != 1) begin
+                fail("the second realignment did not meet a pending first one");
             end
         end else if (SCENARIO == 1) begin
             if (load_steps == 0 || last_mode[0] != MODE_TRACK) begin

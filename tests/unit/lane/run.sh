@@ -57,7 +57,7 @@ sweep_windows() {
     echo "== lane_preset, W from 12 to 24"
     build_bench lane_preset desync_lane_tb -GSCENARIO=1
     for window in 12 13 14 15 16 17 18 19 20 21 22 23 24; do
-        cycles=$(( (1 << window) + 20000 ))
+        cycles=$(( (2 << window) + 90000 ))
         echo "-- W=$window, $cycles cycles"
         run_built lane_preset "lane_preset_w$window" +window=$window +cycles=$cycles
     done
