@@ -71,7 +71,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

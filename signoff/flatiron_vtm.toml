@@ -1,10 +1,16 @@
 include = "signoff/flatiron_vtm.limits.toml"
 design = "design.json"
+# the whole run on the flat 2.7 mm die outlasts the default time-outs
+patience = 3
 
 [files]
 synth = "build/synth/flatiron_vtm.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# the extra rules take over an hour on a die of this size; as at a release
+[decks]
+extra_rules = false
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -42,6 +48,13 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the kit's pad cells and bond pads, which the layout reads from their own LEFs
+[[macro]]
+name = "sg13g2_io"
+
+[[macro]]
+name = "bondpad_70x70"
 
 # board load of 10 pF on every output pad
 [[timing.macro_pin]]

@@ -1,0 +1,268 @@
+# Clock trees
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+stage_begin cts
+load_checkpoint 7_resize
+
+set_dont_use $kit(dont_use)
+set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Place the clock stagger beside the clock pad
+# The pad's side of the core gets the gate, the three delay lines and the group
+# multiplexers in rows of their own order, so the lines stay short and every group
+# leaves from one place.
+set pad_box [[$block findInst $cts(clock_pad)] getBBox]
+set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set stagger {}
+foreach inst [$block getInsts] {
+  if {[regexp $cts(stagger) [$inst getName]]} {
+    lappend stagger $inst
+  }
+}
+set stagger [lsort -dictionary -index 0 [lmap inst $stagger {list [$inst getName] $inst}]]
+set stagger [lmap pair $stagger {lindex $pair 1}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set width [dbu $cts(stagger_width)]
+if {[$pad_box xMax] <= [$core xMin]} {
+  set x0 [$core xMin]
+  set direction 1
+} else {
+  set x0 [$core xMax]
+  set direction -1
+}
+set x 0
+set y [expr {$pad_y + 3 * $row_height}]
+foreach inst $stagger {
+  set cell_width [[$inst getMaster] getWidth]
+  if {$x + $cell_width > $width} {
+    set x 0
+    set y [expr {$y - $row_height}]
+  }
+  set left [expr {$direction > 0 ? $x0 + $x : $x0 - $x - $cell_width}]
+  $inst setLocation $left $y
+  $inst setPlacementStatus PLACED
+  incr x $cell_width
+}
+detailed_placement
+foreach inst $stagger {
+  $inst setPlacementStatus FIRM
+}
+puts "Placed [llength $stagger] stagger cells beside $cts(clock_pad)"
+
+# Take the memories' clock pins off the group nets
+# They hang on the register trees once these are built, so that each memory is
+# clocked with the registers at its pins.
+set macro_pins {}
+dict for {group mux} [group_muxes] {
+  set net [[output_iterm $mux] getNet]
+  foreach iterm [$net getITerms] {
+    if {[is_macro [$iterm getInst]]} {
+      lappend macro_pins [list $group $iterm]
+      $iterm disconnect
+    }
+  }
+}
+puts "Took [llength $macro_pins] memory clock pins off the group nets"
+
+# Run a trunk from each group multiplexer to the core centre
+# Each trunk goes along the pad's side to the centre row, then along the store
+# channel, with a buffer every trunk step. The four trunks share their places, so
+# they delay their groups alike.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set taps {}
+dict for {group mux} [group_muxes] {
+  set box [$mux getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set leg1 [expr {abs($centre_y - $start_y)}]
+  set leg2 [expr {abs($centre_x - $start_x)}]
+  set length [expr {$leg1 + $leg2}]
+  set stages [expr {int(ceil(double($length) / [dbu $cts(trunk_step)]))}]
+  set net [[output_iterm $mux] getNet]
+  for {set k 1} {$k <= $stages} {incr k} {
+    set along [expr {double($length) * $k / $stages}]
+    if {$along <= $leg1} {
+      set bx $start_x
+      set by [expr {$start_y + ($centre_y > $start_y ? 1 : -1) * $along}]
+    } else {
+      set bx [expr {$start_x + ($centre_x > $start_x ? 1 : -1) * ($along - $leg1)}]
+      set by $centre_y
+    }
+    set buffer [insert_buffer -buffer_cell $cts(trunk_buffer) -net [$net getName] \
+      -location [list [microns $bx] [microns $by]] \
+      -buffer_name clk_trunk_${group}_$k -net_name clk_trunk_${group}_$k]
+    set net [[output_iterm [$block findInst [get_full_name $buffer]]] getNet]
+  }
+  dict set taps $group $net
+  puts [format "Group %d trunk: %d buffers over %.0f um to tap net %s" \
+    $group $stages [microns $length] [$net getName]]
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Build the group trees from the taps and the bus clock trees
+set clock_nets [dict values $taps]
+foreach name $cts(bus_muxes) {
+  lappend clock_nets [[output_iterm [$block findInst $name]] getNet]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -clk_nets [lmap net $clock_nets {$net getName}] \
+  -buf_list $cts(buffers) \
+  -root_buf $cts(root_buffer) \
+  -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) \
+  -max_skew $cts(max_skew) \
+  -apply_ndr none
+
+# Give every bus clock a buffer
+# A clock of ten registers or fewer may be left without a tree.
+foreach name $cts(bus_muxes) {
+  set net [[output_iterm [$block findInst $name]] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+      incr direct
+    }
+  }
+  if {$direct > 0} {
+    insert_buffer -buffer_cell $cts(root_buffer) -net [$net getName] \
+      -buffer_name clk_bus_root -net_name clk_bus_root
+    puts "Buffered the bus clock behind $name"
+  }
+}
+
+# Hang the memory clock pins on the register trees
+# Each memory takes a buffer of the last level beside the leaf buffer nearest its
+# pins, from that buffer's own input, so it sees the latency of the registers.
+proc leaf_drivers {net} {
+  set leaves {}
+  set feeds_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend leaves {*}[leaf_drivers [[output_iterm $inst] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set feeds_register 1
+    }
+  }
+  if {$feeds_register} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set memories {}
+foreach entry $macro_pins {
+  lassign $entry group iterm
+  dict lappend memories [list $group [[$iterm getInst] getName]] $iterm
+}
+dict for {key iterms} $memories {
+  lassign $key group name
+  set box [[lindex $iterms 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates {}
+  foreach leaf [leaf_drivers [dict get $taps $group]] {
+    set lbox [$leaf getBBox]
+    set distance [expr {abs([$lbox xMin] - $px) + abs([$lbox yMin] - $py)}]
+    lappend candidates [list $distance $leaf]
+  }
+  set chosen NULL
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set leaf [lindex $candidate 1]
+    set parent [[$leaf findITerm A] getNet]
+    if {[load_count $parent] < $cts(cluster_size)} {
+      set chosen $leaf
+      break
+    }
+  }
+  if {$chosen eq "NULL"} {
+    fail "no leaf of group $group has room for memory $name"
+  }
+  foreach iterm $iterms {
+    $iterm connect $parent
+  }
+  insert_buffer -buffer_cell [[$chosen getMaster] getName] \
+    -load_pins [lmap iterm $iterms {iterm_name $iterm}] \
+    -location [list [microns $px] [microns $py]] \
+    -buffer_name clk_macro -net_name clk_macro
+  puts "Memory $name: clocked beside leaf [$chosen getName] of group $group"
+}
+detailed_placement
+
+# Balance the groups on their trunks
+# The group trees differ in depth and reach. An early group gets smaller trunk
+# buffers, from its tap backwards, until its mean arrival is within the balance of
+# the latest group's; a group is never made earlier.
+proc trunk_buffers {group} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clk_trunk_${group}_(\\d+)" [$inst getName] -> k]} {
+      lappend buffers [list $k $inst]
+    }
+  }
+  return [lmap pair [lsort -integer -decreasing -index 0 $buffers] {lindex $pair 1}]
+}
+
+for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set means [group_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  dict for {group mean} $means {
+    if {$latest - $mean <= $cts(balance)} {
+      continue
+    }
+    foreach inst [trunk_buffers $group] {
+      set size [lsearch -exact $cts(trunk_sizes) [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $cts(trunk_sizes)] - 1} {
+        replace_cell [$inst getName] [lindex $cts(trunk_sizes) [expr {$size + 1}]]
+        incr changed
+        break
+      }
+    }
+  }
+  puts [format "Balance round %d: group means %s, %d trunk buffers made smaller" $round \
+    [join [lmap {group mean} $means {format "%d %.3f" $group $mean}] ", "] $changed]
+  if {$changed == 0} {
+    break
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# Report the trees
+estimate_parasitics -placement
+report_clock_latency
+report_group_arrival "slow, placement wires: "
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+save_checkpoint 8_cts
+stage_end
