@@ -110,3 +110,7 @@ floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 
 floorplan-cases:
 	python3 scripts/check_floorplan.py --cases tests/cases/floorplan
+
+# Netlist of the placed design, for the equivalence check of every landing
+$(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_resize.odb
+	SIM_DB=$< SIM_OUT=$@ $(call layout-stage,tools/sim/write_netlist.tcl,$(FLOW_DIR)/placed_netlist.log)

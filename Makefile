@@ -1,0 +1,57 @@
+# flatiron-vtm build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+
+TOP := flatiron_vtm
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := build/equiv
+NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: all synth equiv equiv-layout equiv-placed test model-test bench-check early-check
+
+all: synth equiv flow gds equiv-layout
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/sim.mk
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(run-synthesis)
+
+# Equivalence
+# A layout netlist is compared with the reference of the synthesis it came from.
+equiv: $(NETLIST)
+	$(run-equivalence)
+
+equiv-layout: NETLIST = $(FLOW_DIR)/final.v
+equiv-layout: EQUIV_DIR = build/equiv/layout
+equiv-layout: $(FLOW_DIR)/final.v
+	$(run-equivalence)
+
+equiv-placed: NETLIST = $(FLOW_DIR)/placed.v
+equiv-placed: EQUIV_DIR = build/equiv/placed
+equiv-placed: $(FLOW_DIR)/placed.v
+	$(run-equivalence)
+
+# Continuous integration
+# The reference model, the bench on the RTL with mutants, the flow through
+# placement with its equivalence, early sign-off and the floorplan check.
+test: model-test bench-check early-check equiv-placed floorplan-check floorplan-cases
+
+model-test:
+	python3 -m pytest -q tests/model
+
+bench-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+
+early-check: $(FLOW_DIR)/placed.def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
