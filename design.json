@@ -55,13 +55,30 @@
   "bench": {
     "top": "flatiron_vtm_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/rx_source.sv",
+      "tb/tx_monitor.sv",
+      "tb/ds1_monitor.sv",
       "tb/flatiron_vtm_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=normal",
+      "+test=pointer_events",
+      "+test=packets",
+      "+test=preset",
+      "+test=bist",
+      "+test=tx_stop",
+      "+test=resets",
+      "+test=rx_stop",
+      "+test=stuffing",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/",

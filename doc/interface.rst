@@ -203,6 +203,13 @@ A disabled channel keeps both pins at 0. An enabled channel whose VT is not in
 the normal pointer state, or which is in its frequency preset, sends all ones
 (DS1 AIS) at the nominal rate.
 
+A channel starts afresh when it is enabled and when its VT enters NORM. It then
+sends ones while its store region takes 144 new bytes (0.69 ms), waits for its
+lane's next window boundary (at most 2^W cycles) and counts for 2^W cycles.
+The first DS1 payload bit therefore leaves at most 0.70 ms + 2 x 2^W x 10 ns
+after the start, 3.32 ms at W = 17, and every bit after it is payload that was
+received after the start.
+
 Configuration packets
 ---------------------
 
@@ -367,7 +374,10 @@ realignment that it reaches. The generator re-centres when its fill leaves 16
 to 272 bytes, when receive bytes resume after 4 frame times without any, and
 while the transmit side is in reset or its FIFO has stayed full for a whole
 frame (810 bytes). A VT whose receive state is LOP or AIS leaves as VT AIS:
-all its bytes, V1 to V4 included, are ``0xFF``.
+all its bytes, V1 to V4 included, are ``0xFF``. When the VT enters NORM, VT
+AIS continues until the store holds 144 new bytes of it (0.69 ms), and the new
+pointer with NDF follows at the next V1, so the transmit side carries the VT
+again within 1.2 ms.
 
 Desynchronizer
 --------------

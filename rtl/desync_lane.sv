@@ -385,7 +385,18 @@ module desync_lane #(
         end
     end
 
-    assign read_enable = !bist_stall;
+    // Hold the read port off through reset
+    // A reset that lands in BIST drops the macros' BIST enables at once. The read
+    // port opens only on the first edge after reset, so it never starts in the same
+    // cycle as the macro leaves BIST.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_enable <= 1'b0;
+        end else begin
+            read_enable <= !bist_stall;
+        end
+    end
+
     assign read_addr = 8'(slot);
 
     // E1: follow the read address

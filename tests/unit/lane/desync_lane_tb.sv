@@ -367,10 +367,20 @@ module desync_lane_tb #(
         end
     end
 
-    // Functional macro ports idle during the stall
+    // Functional macro ports idle from the cycle after the stall
+    logic stall_seen;
+
     always @(posedge clk) begin
-        if (rst_n && bist_stall && (dut.read_enable || dut.write_enable)) begin
+        if (rst_n && stall_seen && bist_stall && (dut.read_enable || dut.write_enable)) begin
             fail("lane active during the BIST stall");
+        end
+        stall_seen <= rst_n && bist_stall;
+    end
+
+    // Read port closed through reset
+    always @(posedge clk) begin
+        if (!rst_n && dut.read_enable) begin
+            fail("context read port open in reset");
         end
     end
 
