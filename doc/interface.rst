@@ -366,7 +366,8 @@ compares its fill with the centre, 144 bytes:
 * fill below 144 - threshold: positive justification. The pointer word has its
   I bits inverted, the byte after V3 is a stuff byte (``0x00``), and P + 1 is
   sent from the next superframe.
-* no justification in the three superframes after one.
+* no justification in the three superframes after one, nor in a superframe
+  that carries NDF or the three after it.
 
 The NDF bits are 0110, and 1001 for one superframe after a new pointer. A new
 pointer is sent after each re-centre of the generator and after each
