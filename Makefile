@@ -20,6 +20,7 @@ all: synth equiv flow gds equiv-layout
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include flow/checks.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)

@@ -1,0 +1,68 @@
+# Layout checks
+
+CHECKS_DIR := build/checks
+CHECKS_SPEF := $(CHECKS_DIR)/final.spef
+CHECKS_SAIF := $(CHECKS_DIR)/workload.saif
+# The bench's instance of the chip, under which the activity names the nets
+CHECKS_SAIF_SCOPE := flatiron_vtm_tb/dut
+CHECKS_CASES := tests/cases/checks
+CHECK_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_DIR)/arrivals_$(mode)_$(corner).tsv))
+CHECK_IR := $(CHECKS_DIR)/ir_func.info $(CHECKS_DIR)/ir_shift.info
+CHECK_TCL_COMMON := flow/measure_load.tcl flow/clocks.tcl $(FLOW_COMMON)
+
+.PHONY: checks check-clocks check-layout check-ir check-cases
+
+# Run one measuring script with its log, by the tool call of tools/tools.mk
+check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
+
+# Every check runs, and the target fails if any of them failed
+# The core is sized for 54% at the floorplan, so utilization is judged on the
+# placed design; the clock trees and hold repair add to it later.
+checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
+	@status=0; \
+	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
+	python3 scripts/check_layout.py --only scan_balance,hold_buffers --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR) || status=1; \
+	python3 scripts/check_layout.py --only utilization --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR)/placed || status=1; \
+	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
+	echo "checks: $$(grep -h '^FAIL' $(CHECKS_DIR)/*.txt $(CHECKS_DIR)/placed/*.txt | wc -l) failed, summaries in $(CHECKS_DIR)"; \
+	exit $$status
+
+check-clocks: $(CHECK_ARRIVALS)
+	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR) --out $(CHECKS_DIR)
+
+check-layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.txt
+	python3 scripts/check_layout.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR)
+
+check-ir: $(CHECK_IR)
+	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR)
+
+# Parasitics of the final layout
+$(CHECKS_SPEF): $(FLOW_DIR)/final.odb flow/measure_parasitics.tcl $(FLOW_COMMON)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_SPEF=$@ $(call check-stage,flow/measure_parasitics.tcl,$(CHECKS_DIR)/parasitics.log)
+
+# Arrivals of one mode at one corner, named arrivals_MODE_CORNER.tsv
+$(CHECKS_DIR)/arrivals_%.tsv: $(CHECKS_SPEF) flow/measure_clocks.tcl $(CHECK_TCL_COMMON) $(wildcard constraints/*.sdc)
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$@ \
+	  $(call check-stage,flow/measure_clocks.tcl,$(CHECKS_DIR)/arrivals_$*.log)
+
+# Activity of the workload on the final netlist
+# The simulator's call is kept with the tools.
+$(CHECKS_SAIF): $(FLOW_DIR)/final.v $(wildcard tb/*.sv)
+	@mkdir -p $(CHECKS_DIR)
+	$(if $(value run-workload-activity),$(call run-workload-activity,$(FLOW_DIR)/final.v,$@,$(CHECKS_DIR)/workload.log),$(error tools/sim.mk defines no run-workload-activity))
+
+# IR drop of both rails at each load
+$(CHECKS_DIR)/ir_func.info: $(CHECKS_SPEF) $(CHECKS_SAIF) flow/ir_maps.tcl $(CHECK_TCL_COMMON)
+	IR_LOAD=func IR_SAIF=$(CHECKS_SAIF) IR_SAIF_SCOPE=$(CHECKS_SAIF_SCOPE) CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$(CHECKS_DIR) \
+	  $(call check-stage,flow/ir_maps.tcl,$(CHECKS_DIR)/ir_func.log)
+
+$(CHECKS_DIR)/ir_shift.info: $(CHECKS_SPEF) flow/ir_maps.tcl $(CHECK_TCL_COMMON)
+	IR_LOAD=shift CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$(CHECKS_DIR) \
+	  $(call check-stage,flow/ir_maps.tcl,$(CHECKS_DIR)/ir_shift.log)
+
+# Bad inputs, each of which must fail its check
+check-cases:
+	python3 scripts/check_clocks.py --cases $(CHECKS_CASES)/clocks --out $(CHECKS_DIR)
+	python3 scripts/check_layout.py --cases $(CHECKS_CASES)/layout --out $(CHECKS_DIR)
+	python3 scripts/check_ir.py --cases $(CHECKS_CASES)/ir --out $(CHECKS_DIR)
