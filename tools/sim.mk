@@ -112,3 +112,12 @@ netlist-sim-cases: $(SIM_NETLIST_STEP) stagger-sdf
 	$(call netlist-sim-fails,tests/reset/reset_tb.sv,$(CASES_DIR)/unreset/netlist.v,$(ZERO_DELAY),$(CASES_DIR)/unreset/reset.log,netlist with the slot counter of lane 1 out of reset)
 	python3 scripts/netlist_tie.py --netlist $(SIM_DIR)/$(LAYOUT_NAME).v --cell u_core.u_clock_stagger.u_shift_gate.u_cell --pin GATE --value 1 --out $(CASES_DIR)/ungated/netlist.v
 	$(call netlist-sim-fails,tests/stagger/stagger_tb.sv,$(CASES_DIR)/ungated/netlist.v,$(call STAGGER_RUN,slow,max),$(CASES_DIR)/ungated/stagger.log,stagger without its shift clock gate)
+
+# Workload activity
+# Runs the bench's workload test on netlist $(1) without delays and writes the
+# activity of the chip's nets to $(2), logging to $(3). Registers and memories
+# start at 0, since unknown start values otherwise reached the transmit bus.
+WORKLOAD_BENCH := tb/bench_pkg.sv tb/rx_source.sv tb/tx_monitor.sv tb/ds1_monitor.sv tb/flatiron_vtm_tb.sv
+run-workload-activity = $(SIM_TOOL) sim --top flatiron_vtm_tb --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
+  -DFUNCTIONAL -nospecify --x-initial 0 -initreg 0 +test=workload +cases=tests/cases +period_ns=10 +seed=$(SIM_SEED) \
+  --activity $(2) --activity-scope flatiron_vtm_tb.dut $(WORKLOAD_BENCH) $(1) $(SIM_MODELS) 2>&1 | tee $(3)
