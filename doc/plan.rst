@@ -151,3 +151,135 @@ Clock groups
 
 The receive and transmit bus registers take ``clk_group[0]`` and
 ``clk_group[3]`` in test mode through ``clock_mux``.
+
+Sizing
+------
+
+Four lanes is the only value that gives both the ten SRAMs of the requirements
+and a 7-cycle step. At 3 lanes a lane has 10 slots and a channel steps every
+100 ns, which misses the throughput target. At 5 and 6 lanes the step stays at
+7 cycles, and each lane adds two context macros. The RTL builds at 3 to 6
+lanes, and the chip is built at 4.
+
+One step adds about 0.108 of a DS1 bit (1.544 MHz x 70 ns), so the phase
+accumulator carries every 9 or 10 steps and a DS1 clock pulse never comes
+closer than 63 cycles to the one before.
+
+The first synthesis gave 35,829 logic cells (run r01), 16% above the planned
+31,000. The difference is the lanes' 32-bit pipeline registers and the
+per-channel destuffer state. Sign-off allows 1.5 times the locked ceiling.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - how it is met
+   * - context read to write-back
+     - 7 cycles
+     - E0 to E7 by construction; the slot is read again in E8
+   * - context macro read data
+     - 5.3 ns of 10 at the slow corner
+     - registered at the macro pins with no logic in front
+   * - store bank read data
+     - 7.5 ns of 10 at the slow corner
+     - registered at the macro pins with no logic in front
+   * - accumulator carry to ``ds1_clk``
+     - one cycle
+     - the E6 adder's carry is the D input of the DS1 register
+   * - receive bus
+     - 70 ns input delay, 2 ns hold, against ``rx_clk`` at the pad
+     - one register stage on ``rx_clk`` beside the west pads
+   * - transmit bus
+     - 12 ns from ``tx_clk`` at the pad
+     - output registers on ``tx_clk`` beside the east pads
+   * - DS1 pins
+     - 12 ns from ``clk`` at the pad, pair skew 2 ns
+     - both pins of a pair leave registers of ``ds1_out`` clocked together; the pair skew is measured at the pads
+
+A DS1 output spends about 4.6 ns in its 30 mA pad driving the 10 pF board load,
+so with a clock insertion of at most 3.5 ns and a clock-to-output of about
+0.5 ns, some 3.4 ns of the 12 ns remain for the wire from the register to the
+pad.
+
+Floorplan
+---------
+
+The die is square. The pad ring needs 25 pads of 80 um and two 180 um corners
+on its longest side, plus a 70 um bond pad outside each pad cell (the kit's pad
+cells have no bond opening) and 70 um for the seal ring. The core is sized for
+54% utilization with the macros: 1.30 mm2 of macros and 0.78 mm2 of cells at
+scan-flop size give a core of 1,964 um x 1,966 um, and the die is 2,706 um a
+side. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads in order
+   * - west, north to south
+     - DS1 pair 0; ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``bist_en``, ``rx_clk``, ``rx_data[7:0]``, ``rx_spe``, ``rx_c1j1v1``; 2 VDD and 2 VSS among them; DS1 pair 27
+   * - north, west to east
+     - DS1 pairs 1 to 10; 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+   * - east, north to south
+     - DS1 pairs 11 to 13; ``tx_clk``, ``tx_data[7:0]``, ``tx_spe``, ``tx_c1j1v1``; 1 VDD and 1 VSS; DS1 pairs 14 to 16
+   * - south, east to west
+     - DS1 pairs 17 to 26; 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+
+Lane g sits in the quadrant of its DS1 pads: lane 0 north-west, 1 north-east,
+2 south-east and 3 south-west. Its two context macros face each other across a
+channel that holds the lane's pipeline, because all macro pins are on one long
+edge. The two store banks face each other across the central channel that
+holds the store ports and arbiter, with the pointer interpreter west of them
+and the generator east. A 200 um x 200 um placement and routing keep-out stays
+clear in the south-west core corner for the process monitor, so lane 3's
+macros stand east of it. Macros keep a 40 um halo, and soft blockages keep the
+mouths of the channels free of cells.
+
+Signals route on Metal1 to Metal5. The core ring and mesh run on TopMetal1
+(vertical) and TopMetal2 (horizontal), the kit's preferred directions, and
+horizontal Metal5 straps over each SRAM cross its vertical Metal4 supply pins.
+
+Clocking
+--------
+
+``clk`` enters on the west. ``clock_stagger`` stands beside its pad and makes
+the four group clocks, and each group clock runs on its own trunk to the core
+centre, where its tree starts. The trunks are sized so that the four groups
+reach their registers within 40 ps of each other in normal operation. The SRAM
+clock pins hang on the register trees beside the macros.
+
+In scan shift group g is ``clk`` delayed by g steps. One step is 13 delay cells,
+3.15 ns at the fast corner and 7.3 ns at the slow corner in the routed layout.
+With 5% early derate and 0.6 ns of group skew the fast step still leaves
+3.15 x 0.95 - 0.6 = 2.39 ns of separation, above the 2.0 ns of the
+requirements. At the slow corner group 3 rises about 24 ns after the pad, and
+its 10 ns pulse ends before the 36 ns strobe. A 14th cell would bring that
+pulse to the 36 ns strobe at the slow corner, so the step was not made longer.
+
+A chain stays inside its group or passes from a later group to an earlier one,
+whose capture edge comes first. A chain never passes to a later group, because
+a lockup latch clocked by the earlier group reopens before a group two or three
+steps later captures.
+
+Power
+-----
+
+The functional full load is about 95 mW in the core (the workload run on the
+final netlist, typical corner), most of it in the context macros, which read
+and write on both ports in every cycle. At 1.25 times that load the drop limit
+of 2% per rail, 24 mV at 1.2 V, is 19 mV at the plain load, which is the 1.6%
+that sign-off applies. The grid is fed only at the five VDD and five VSS core
+pads.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through one synchronizer per
+domain. Its minimum low time of 1 us covers four periods of each bus clock,
+which the FIFO pointers and the two-stage synchronizers on both sides need. In
+test mode the synchronizers are bypassed so that the tester controls reset
+directly, and the tester holds ``rst_n`` high through shift and capture.
