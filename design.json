@@ -67,7 +67,6 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=normal",
       "+test=pointer_events",
       "+test=packets",
       "+test=preset",

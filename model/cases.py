@@ -56,14 +56,14 @@ def workload_case():
     # Move every pointer every fourth superframe, alternating
     for vt in range(VT_COUNT):
         kinds = ["increment", "decrement"] if vt % 2 == 0 else ["decrement", "increment"]
-        moves = [n for n in range(1, 8) if (n + vt) % 4 == 0]
+        moves = [n for n in range(1, 9) if (n + vt) % 4 == 0]
         for number, superframe in enumerate(moves):
             schedules[vt][superframe] = Action(kinds[number % 2])
 
     ppm = {channel: -100 + 200 * channel // (CHANNELS - 1) for channel in range(CHANNELS)}
     residues = {channel: Fraction(channel % 10, 10) for channel in range(CHANNELS)}
     return Case(
-        "workload", frames=32, seed=2, j1_row=0, j1_column=3, pointers=pointers,
+        "workload", frames=36, seed=2, j1_row=0, j1_column=3, pointers=pointers,
         schedules=schedules, ppm=ppm, residues=residues,
     )
 
@@ -135,7 +135,7 @@ def pointer_events_case():
     for superframe in (2, 3, 4):
         plan[10][superframe] = Action("ais")
     plan[10][5] = Action("ndf", 21)
-    for superframe in range(3, 10):
+    for superframe in range(3, 13):
         plan[11][superframe] = Action("ais")
 
     # Lose the pointer on invalid words
@@ -144,8 +144,9 @@ def pointer_events_case():
     plan[12][9] = Action("ndf", 77)
     for number, word in enumerate(invalid_words(2)[:7]):
         plan[13][1 + number] = Action("word", word=word)
-    for number, word in enumerate(invalid_words(88)):
-        plan[14][1 + number] = Action("word", word=word)
+    words = invalid_words(88)
+    for superframe in range(1, 13):
+        plan[14][superframe] = Action("word", word=words[(superframe - 1) % len(words)])
     plan[15][2] = Action("move", new_value(30, 40))
     plan[15][3] = Action("word", word=vtp.word(40, size=0b01))
 
@@ -173,7 +174,7 @@ def pointer_events_case():
         plan[27][1 + number] = Action("word", word=vtp.word(new_value(12, 20 + 5 * (number % 2))))
     plan[27][9] = Action("ndf", 12)
 
-    return Case("pointer_events", frames=40, seed=3, j1_row=5, j1_column=60, pointers=pointers, schedules=schedules)
+    return Case("pointer_events", frames=48, seed=3, j1_row=5, j1_column=60, pointers=pointers, schedules=schedules)
 
 
 def packets_case():
@@ -182,15 +183,15 @@ def packets_case():
         "packets", frames=40, seed=4, j1_row=1, j1_column=10, pointers=pointers,
         schedules=ndf_start(pointers),
         packets=[
-            (2, pk.PRESET_WINDOW, 12, False),
-            (6, pk.PRESET_WINDOW, 18, False),
-            (10, pk.LOOP_GAIN, 0x15, False),
-            (14, pk.CH_ENABLE0, 0xF0, False),
-            (18, pk.GEN_THRESHOLD, 8, False),
-            (22, pk.CH_ENABLE0 + 1, 0x00, True),
-            (26, 0x20, 0x5A, False),
-            (30, pk.CH_ENABLE3, 0x07, False),
-            (34, pk.CH_ENABLE0, 0xFF, False),
+            (0, pk.PRESET_WINDOW, 12, False),
+            (4, pk.CH_ENABLE0, 0xF0, False),
+            (8, pk.CH_ENABLE0, 0xFF, False),
+            (12, pk.LOOP_GAIN, 0x15, False),
+            (16, pk.GEN_THRESHOLD, 8, False),
+            (20, pk.CH_ENABLE0 + 1, 0x00, True),
+            (24, 0x20, 0x5A, False),
+            (28, pk.CH_ENABLE3, 0x07, False),
+            (36, pk.PRESET_WINDOW, 18, False),
         ],
     )
 
@@ -199,11 +200,11 @@ def stuffing_case():
     pointers = varied_pointers(53, 29)
     step = Fraction(772 * 130, 10**6)
 
-    # Put one 771 or 773-bit superframe at a varied place in every channel
+    # Put one 771 or 773-bit superframe in every channel late enough to leave as payload
     ppm = {}
     residues = {}
     for channel in range(CHANNELS):
-        place = 3 + channel % 3
+        place = 6 + channel % 3
         if channel % 2 == 0:
             ppm[channel] = 130
             residues[channel] = 1 - step * place + Fraction(1, 100)
@@ -211,9 +212,9 @@ def stuffing_case():
             ppm[channel] = -130
             residues[channel] = step * place - Fraction(1, 100)
     return Case(
-        "stuffing", frames=24, seed=5, j1_row=7, j1_column=30, pointers=pointers,
+        "stuffing", frames=40, seed=5, j1_row=7, j1_column=30, pointers=pointers,
         schedules=ndf_start(pointers), ppm=ppm, residues=residues,
-        c_errors={5: {3: ((2, 1),)}},
+        c_errors={5: {7: ((2, 1),)}},
     )
 
 

@@ -51,7 +51,7 @@ def test_case_format(fresh, name):
     assert len(info) == 4 + 28 + 28
     frames, size = info[0], info[1]
     assert size == frames * 810
-    assert 24 <= frames <= 40
+    assert 24 <= frames <= 64
 
     # Check the receive stream
     rx = read_hex(folder / "rx.hex")
