@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include flow/checks.mk
+include tools/lanes.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)

@@ -425,10 +425,13 @@ The loop filter runs once a step for each enabled channel:
 ``F_nom`` is 1.544 MHz x ``CHANNELS_PER_LANE`` x 10 ns x 2^32 rounded,
 464200065 at 7 slots. The reset gains (``kp`` = 12, ``ki`` = 0) give a loop
 natural frequency of about 2.2 Hz with a damping ratio of about 0.5, and move
-the DS1 rate by about 71 ppm for one byte of fill error. The count is accurate
-to about two bytes, because bits arrive a byte at a time, so a window of 2^17
-cycles is the shortest whose start error the loop always absorbs without a
-second preset.
+the DS1 rate by about 71 ppm for one byte of fill error. Bits arrive a byte at a
+time and overhead bytes carry none, so the count of a 2^17-cycle window lies
+within about 3.5 bytes of the true rate (-1.4% to +0.9%). 2^17 cycles is the
+shortest window whose worst start the loop absorbs at 4 lanes without a
+second preset, with the fill peaking 2 bytes inside its window. At 3 lanes one
+byte of fill error moves the rate by 49 ppm instead of 71, and the worst start
+can take a second preset about 64 ms later.
 
 Frequency preset. When a channel is enabled or re-centred, it waits for the next
 window boundary of its lane (a free-running count of ``clk`` cycles whose low W
