@@ -53,7 +53,7 @@ model-test:
 	python3 -m pytest -q tests/model
 
 bench-check:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/bench
 
 early-check: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
