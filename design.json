@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=rx_stop",
       "+test=stuffing",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },
