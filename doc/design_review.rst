@@ -19,32 +19,32 @@ specification or the reason for none, and the test or run that covers it.
      - Capture to shift: group 3's delayed capture pulse is still high (about 19.6 to 32 ns at the slow corner) when ``scan_en`` moves its mux at 30.3 ns, so the mux passes a runt edge and a quarter of the flops shift or capture once more.
      - high
      - A clock gate enabled by ``test_mode & scan_en`` feeds the delay lines, so a line is empty whenever its mux turns to it. Shift to capture can only cut a pulse short.
-     - Edge-counting simulation of ``clock_stagger`` through both mode changes with the final layout's delays at the slow and fast corners; scan shift simulation on the final netlist.
+     - ``make stagger-sim``: one edge per group per tester period at both corners with the routed layout's delays, shortest pulse 8.93 ns at the slow corner; it fails with the gate tied open. ``make scan-sim`` on the final netlist.
    * - R2
      - A lockup latch cannot carry a chain across two or more groups. A latch clocked by group 0 reopens when its 10 ns pulse ends, before group 2 (13 ns) or group 3 (19.5 ns) captures, and one bit is lost.
      - high
      - No chain passes to a later group. A chain stays in its group or passes from a later group to an earlier one, whose capture edge comes first and needs no latch.
-     - The floorplan and scan check in CI fails on any hop to a later group; scan shift simulation on the final netlist.
+     - The floorplan check in CI, which fails on a hop to a later group; ``make scan-sim`` flushes and loads all eight chains of the final netlist.
    * - R3
      - The minimum stagger step leaves no margin for on-chip variation. A 2.6 ns step derated 5% early is 2.47 ns, and less 0.6 ns of group skew it gives 1.87 ns of separation.
      - medium
      - One step is at least 2.9 ns at the fast corner (about 6.5 ns at the slow corner).
-     - Shift edge separation script at every corner with derates, on the final layout.
+     - ``make checks``: least separation 2.197 ns, fast corner, groups 2 to 3, with derates.
    * - R4
      - The frequency preset assumed a 7-cycle step. At 3 lanes a lane has 10 slots, and ``7 x count x 2^(32-W)`` starts the DS1 clock at 1.081 MHz, so the 288-byte region overflows in about 2.5 ms.
      - medium
      - The preset word is ``CHANNELS_PER_LANE x count x 2^(32-W)``. The throughput target holds at 4 lanes and above.
-     - Model test of the preset at 3 to 6 lanes; RTL build and short simulation at 3 and 6 lanes outside CI.
+     - Model test of the preset at 3 to 6 lanes; ``make lanes-check`` builds and runs the core at 3 and 6 lanes.
    * - R5
      - BIST entry and exit break the macro's idle-cycle rule. The context macros are read and written in every cycle, so ``bist_en`` rising in mid-traffic corrupts the first March write, or a context word on exit.
      - medium
      - The BIST controller synchronizes ``bist_en``, stalls the lanes and the store, and idles every port one cycle either side of each change of the BIST enables. Normal operation after BIST starts with ``rst_n``.
-     - Testbench run ``bist``, entering BIST in mid-traffic, with the idle-rule assertion in every macro wrapper, on RTL and netlists.
+     - Bench run ``bist``, entering BIST in mid-traffic, with the idle-rule assertion in every macro wrapper. A reset during BIST also broke the rule, because the lane's read enable followed the stall combinationally; it is now a register that opens after reset, checked by the lane bench.
    * - R6
      - A stopped transmit clock lets the writer lap the pointer generator. With ``tx_clk`` stopped the writer reaches the generator's read address in 0.69 ms and all 28 outgoing pointers mark the wrong V5.
      - medium
      - The writer never waits. While the transmit side is in reset or its FIFO has stayed full for a frame, every generator read address follows its write address at the centre, and generation resumes with new pointers and NDF. Destuffers re-centre likewise.
-     - Testbench run ``tx_stop``, which stops ``tx_clk`` for 2 ms in mid-traffic.
+     - Bench run ``tx_stop``, which stops ``tx_clk`` for 2 ms in mid-traffic and wants NDF on all 28 VTs after it.
    * - R7
      - A 16 mA output pad cannot drive the 10 pF board load within its Liberty limits (3.75 ns transition against 1.2 ns), so the electrical check fails on all 66 outputs.
      - high
@@ -64,7 +64,7 @@ specification or the reason for none, and the test or run that covers it.
      - The frequency preset restarts forever when W is 17 or more. Until the count ends the accumulator takes no bits, the 288-byte region fills in about 0.69 ms, the window rule re-centres the destuffer and restarts the count.
      - high
      - During the preset the destuffer reads at the write rate, holding the centre fill, and counts the bits it extracts. The channel sends ones at the nominal rate, and the window is not checked until the preset word is loaded.
-     - Model test of the preset at W = 24; testbench run ``preset``.
+     - Model test of the preset at W = 24; the lane bench at W = 12 to 24.
    * - S2
      - A 32-bit integrator at the frequency word's scale is too coarse. One LSB a step gives a loop natural frequency of 35 Hz, so critical damping needs a proportional gain at which one 8-bit pointer step moves the DS1 rate by 2,260 ppm.
      - medium
@@ -74,9 +74,19 @@ specification or the reason for none, and the test or run that covers it.
      - The pointer generator had no recovery rule when its own fill underflows. After ``rx_clk`` stops for 4.85 ms the reader laps the writer and sends old and new bytes mixed, with no NDF.
      - medium
      - A generator whose fill leaves 16 to 272 bytes, or whose receive bytes resume after a stop, re-centres and sends a new pointer with NDF.
-     - Testbench run ``rx_stop``.
+     - Bench run ``rx_stop``; the generator's unit bench.
    * - S4
      - The store readers could not find V5 after a new data flag, because the store holds only payload and the plan gave no other way to pass V5.
      - medium
      - On a realignment both readers get the store address of the new V5. Each keeps its old 104-byte count until its own read address reaches that address.
-     - Testbench run ``pointer_events``; model test of the readers.
+     - Bench run ``pointer_events``; model test of the readers; the store unit benches.
+   * - S5
+     - Found by the model: bits reach the store a byte at a time, so the count of a short preset window is off by several bytes. At 2^15 cycles the start error reached 48 kHz, beyond what the loop holds inside its fill window, and 12 of 16 runs took a second preset.
+     - medium
+     - ``PRESET_WINDOW`` reads 17 to 24. Every run from 2^17 to 2^24 locked with one preset at 4 lanes. At 3 lanes a worst start can still take a second preset about 64 ms later, which stays open.
+     - Model sweep of 16 runs a window; ``make lanes-check``.
+   * - S6
+     - Found by the model: a reader that re-centres when its VT enters NORM reads 144 stale bytes from before the VT was lost.
+     - medium
+     - A VT that enters NORM starts both readers at the write address, and they wait for 144 new bytes, sending VT AIS or ones meanwhile.
+     - Bench runs ``rx_stop``, ``pointer_events`` and ``resets``; the lane and generator unit benches fail on stale reads.
