@@ -69,11 +69,12 @@ puts "Took [llength $macro_pins] memory clock pins off the group nets"
 
 # Run a trunk from each group multiplexer to the core centre
 # Each trunk goes along the pad's side to the centre row, then along the store
-# channel, with a buffer every trunk step. The four trunks share their places, so
-# they delay their groups alike.
+# channel, with a buffer beside the multiplexer and then one every trunk step. The
+# four trunks share their places, so they delay their groups alike.
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set taps {}
+set trunks {}
 dict for {group mux} [group_muxes] {
   set box [$mux getBBox]
   set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -84,7 +85,7 @@ dict for {group mux} [group_muxes] {
   set stages [expr {int(ceil(double($length) / [dbu $cts(trunk_step)]))}]
   set net [[output_iterm $mux] getNet]
   for {set k 1} {$k <= $stages} {incr k} {
-    set along [expr {double($length) * $k / $stages}]
+    set along [expr {double($length) * ($k - 1) / $stages}]
     if {$along <= $leg1} {
       set bx $start_x
       set by [expr {$start_y + ($centre_y > $start_y ? 1 : -1) * $along}]
@@ -96,6 +97,7 @@ dict for {group mux} [group_muxes] {
       -location [list [microns $bx] [microns $by]] \
       -buffer_name clk_trunk_${group}_$k -net_name clk_trunk_${group}_$k]
     set net [[output_iterm [$block findInst [get_full_name $buffer]]] getNet]
+    dict lappend trunks $group [get_full_name $buffer]
   }
   dict set taps $group $net
   puts [format "Group %d trunk: %d buffers over %.0f um to tap net %s" \
@@ -117,7 +119,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets [lmap net $clock_nets {$net getName}] \
-  -buf_list $cts(buffers) \
+  -buf_list $cts(tree_buffers) \
   -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
@@ -217,42 +219,38 @@ dict for {key iterms} $memories {
 detailed_placement
 
 # Balance the groups on their trunks
-# The group trees differ in depth and reach. An early group gets smaller trunk
-# buffers, from its tap backwards, until its mean arrival is within the balance of
-# the latest group's; a group is never made earlier.
-proc trunk_buffers {group} {
-  set buffers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^clk_trunk_${group}_(\\d+)" [$inst getName] -> k]} {
-      lappend buffers [list $k $inst]
-    }
-  }
-  return [lmap pair [lsort -integer -decreasing -index 0 $buffers] {lindex $pair 1}]
-}
-
-for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
-  estimate_parasitics -placement
-  set means [group_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set changed 0
-  dict for {group mean} $means {
-    if {$latest - $mean <= $cts(balance)} {
+# The group trees differ in depth and reach. An early group gets its trunk buffers a
+# size smaller, one step at a time from its tap backwards, while it is more than the
+# balance before the latest group. A step that would make it later than the latest
+# group is undone and the next buffer tried, so the latest tree sets the insertion
+# delay alone.
+estimate_parasitics -placement
+set means [group_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+dict for {group mean} $means {
+  set candidates [lreverse [dict get $trunks $group]]
+  set steps 0
+  while {$latest - $mean > $cts(balance) && [llength $candidates] > 0} {
+    set name [lindex $candidates 0]
+    set master [[[$block findInst $name] getMaster] getName]
+    set size [lsearch -exact $cts(trunk_sizes) $master]
+    if {$size < 0 || $size == [llength $cts(trunk_sizes)] - 1} {
+      set candidates [lrange $candidates 1 end]
       continue
     }
-    foreach inst [trunk_buffers $group] {
-      set size [lsearch -exact $cts(trunk_sizes) [[$inst getMaster] getName]]
-      if {$size >= 0 && $size < [llength $cts(trunk_sizes)] - 1} {
-        replace_cell [$inst getName] [lindex $cts(trunk_sizes) [expr {$size + 1}]]
-        incr changed
-        break
-      }
+    replace_cell $name [lindex $cts(trunk_sizes) [expr {$size + 1}]]
+    estimate_parasitics -placement
+    set trial [dict get [group_means] $group]
+    if {$trial > $latest} {
+      replace_cell $name $master
+      set candidates [lrange $candidates 1 end]
+    } else {
+      set mean $trial
+      incr steps
     }
   }
-  puts [format "Balance round %d: group means %s, %d trunk buffers made smaller" $round \
-    [join [lmap {group mean} $means {format "%d %.3f" $group $mean}] ", "] $changed]
-  if {$changed == 0} {
-    break
-  }
+  puts [format "Group %d: %d trunk steps smaller, mean %.3f ns against the latest %.3f" \
+    $group $steps $mean $latest]
 }
 detailed_placement
 check_placement -verbose

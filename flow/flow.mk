@@ -84,13 +84,14 @@ $(FLOW_DIR)/merged.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.nofill $(FLOW_DI
 	  -rd map=$(KIT_PLATFORM)/sg13g2.map -rd seal=$(FLOW_DIR)/sealring.gds \
 	  -rd nofill=$(FLOW_DIR)/final.nofill -rd out=$@ 2>&1 | tee $(FLOW_DIR)/merged.log
 
-# The kit's Activ and GatPoly fill took over 20 minutes and 21 GB on this die and
-# is left out; metal and top metal fill run.
-FLOW_FILL_ARGS ?= -rd no_activ
+# The kit's fill runs for metal and top metal only: its Activ and GatPoly step took
+# over 20 minutes and 21 GB on this die. Activ and GatPoly fill are our own.
+$(FLOW_DIR)/metal_fill.gds: $(FLOW_DIR)/merged.gds
+	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $< \
+	  2>&1 | tee $(FLOW_DIR)/metal_fill.log
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/merged.gds
-	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py $(FLOW_FILL_ARGS) -rd output_file=$@ $< \
-	  2>&1 | tee $(FLOW_DIR)/fill.log
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/metal_fill.gds flow/fill.py
+	klayout -zz -r flow/fill.py -rd input=$< -rd output=$@ 2>&1 | tee $(FLOW_DIR)/fill.log
 
 # Sign-off of the final layout
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds

@@ -14,7 +14,7 @@ set flow(results) [env_or FLOW_RESULTS build/flow]
 set flow(top) flatiron_vtm
 # Modes timed from the clock tree on, the first being the main one
 set flow(modes) {func shift capture bist}
-set flow(mode_sdc) [env_or FLOW_MODE_SDC {constraints/%s.sdc}]
+set flow(mode_sdc) {constraints/%s.sdc}
 
 # Kit views
 set kit(ref) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -139,10 +139,15 @@ set place(uncertainty) 0.3
 set place(report_paths) 10
 
 # Clock tree
+# Buffers that the clock network may hold, and the few that the tree builder may use:
+# at the slow corner a small buffer's stage costs up to twice a large one's, and
+# the insertion delay has a limit of 3.5 ns
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(tree_buffers) {sg13g2_buf_8 sg13g2_buf_16}
 set cts(root_buffer) sg13g2_buf_16
 set cts(trunk_buffer) sg13g2_buf_16
-set cts(trunk_step) 300
+# A 600 um Metal4 span adds about 30 ps to a large buffer's 0.12 ns stage
+set cts(trunk_step) 600
 set cts(stagger) {^u_core\.u_clock_stagger\.}
 set cts(stagger_width) 36
 set cts(clock_pad) u_pad_clk
@@ -154,7 +159,6 @@ set cts(cluster_diameter) 60
 set cts(max_skew) 0.3
 set cts(trunk_sizes) {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts(balance) 0.04
-set cts(balance_rounds) 24
 
 # Timing repair behind the clock tree
 # Hold gets a margin, which the memories' inputs need at the fast corner

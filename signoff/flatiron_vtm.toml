@@ -49,12 +49,30 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the kit's pad cells and bond pads, which the layout reads from their own LEFs
+# the kit's pad cells, which the layout reads from their own LEF
 [[macro]]
 name = "sg13g2_io"
 
+# the platform's bond pad has a LEF and a layout only: own views with its one pin
 [[macro]]
 name = "bondpad_70x70"
+lib = { slow = "views/bondpad_70x70_slow.lib", typical = "views/bondpad_70x70_typ.lib", fast = "views/bondpad_70x70_fast.lib" }
+model = ["views/bondpad_70x70.v"]
+
+# scan shift clocks the groups apart on purpose
+[[timing.offset]]
+name = ["u_core.gen_lane*.u_ds1_out.ds1_clk*", "u_core.gen_lane*.u_ds1_out.ds1_data*",
+        "u_core.u_tx_bus_if.bus_word[8]*", "u_core.u_tx_bus_if.bus_word[9]*",
+        "u_core.u_mbist_ctrl.bist_mode*", "u_core.u_mbist_ctrl.status_busy*",
+        "u_core.gen_lane[0].u_desync_lane.phase_e4[9]*", "u_core.gen_lane[1].u_desync_lane.preset_shift[2]*",
+        "u_core.u_vt_pointer_interp.candidate[5][4]*", "u_core.gen_lane[2].u_desync_lane.u_bist_phase.read_data[20]*",
+        "u_core.gen_lane[2].u_desync_lane.phase_e2[30]*", "u_core.u_vt_pointer_gen.v2_byte[23][0]*",
+        "u_core.u_tx_bus_if.fifo_word[3][9]*", "u_core.gen_lane[3].u_ds1_out.ds1_clk[6]*",
+        "u_core.gen_lane[0].u_desync_lane.u_requester.rd_vt[4]*", "u_core.gen_lane[0].u_desync_lane.phase_e3[9]*",
+        "u_core.gen_lane[1].u_desync_lane.integrator_e4[18]*", "u_core.u_vt_pointer_interp.candidate[6][4]*",
+        "u_core.gen_lane[2].u_desync_lane.u_bist_phase.read_data[21]*", "u_core.gen_lane[2].u_desync_lane.integrator_write[31]*",
+        "u_core.u_vt_pointer_gen.sf_just[26][1]*", "u_core.u_tx_bus_if.fifo_word[2][8]*"]
+reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at pins in shift (DS1 and status outputs, the transmit bus registers on group 3, the chain heads behind rx_data[k] and the chain tails ahead of tx_data[k], from scan_chains.txt) sit in all four groups, and slack holds each of them to the tester's 30 ns input and 36 ns strobe times. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
 
 # board load of 10 pF on every output pad
 [[timing.macro_pin]]
@@ -68,12 +86,49 @@ modes = ["func", "bist"]
 reason = "chip reset pin, asserted asynchronously and released through one synchronizer per clock domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_test_ctrl.u_sync_rst_core.q", "u_core.u_test_ctrl.u_sync_rst_rx.q", "u_core.u_test_ctrl.u_sync_rst_tx.q"]
+reason = "each domain's released reset, passed to the other side of its FIFO through a two-stage synchronizer (the FIFO ready chains)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_bus_if.wr_gray", "u_core.u_rx_bus_if.rd_gray", "u_core.u_tx_bus_if.wr_gray", "u_core.u_tx_bus_if.rd_gray"]
+reason = "Gray-coded pointers of the receive and transmit FIFOs, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_bus_if.fifo_word"]
+to = ["u_core.u_rx_bus_if.rx_byte", "u_core.u_rx_bus_if.rx_byte_mark", "u_core.u_rx_bus_if.rx_byte_spe"]
+reason = "receive FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx_bus_if.fifo_word"]
+to = ["u_core.u_tx_bus_if.bus_word"]
+reason = "transmit FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["bist_en"]
 reason = "BIST request pin, synchronized in the BIST controller"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow after the floorplan"
+reason = "scan flops and chains are added by the layout flow after the floorplan; in scan test mode the transmit pins carry the chains' tails, which the RTL holds at 0"
+
+# the straps from the core ring to the pad ring's rails, where the supply enters the
+# core: two on the west side and one on the east for each net, on TopMetal2
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 285.0, 688.0], ["TopMetal2", 285.0, 1809.0], ["TopMetal2", 2425.0, 1335.0]]
+sources.VSS = [["TopMetal2", 305.0, 714.6], ["TopMetal2", 305.0, 784.0], ["TopMetal2", 305.0, 1835.6],
+               ["TopMetal2", 305.0, 1906.0], ["TopMetal2", 2405.0, 1361.6], ["TopMetal2", 2405.0, 1428.0]]
+
+# per-VT flags that synthesis re-encodes
+[[retimed]]
+registers = ["u_core.u_vt_pointer_gen.ndf_pending", "u_core.u_vt_pointer_gen.pending_valid", "u_core.u_vt_pointer_gen.waiting",
+             "u_core.u_vt_pointer_gen.slot_ndf", "u_core.u_vt_pointer_gen.slot_pending_valid", "u_core.u_vt_pointer_gen.slot_waiting",
+             "u_core.u_vt_pointer_interp.armed", "u_core.u_vt_pointer_interp.sel_armed"]
+reason = "synthesis re-encodes these per-VT flags (waiting resets to 1 and is kept inverted on a reset-to-0 flop), which the register-by-register comparison cannot follow; the equivalence check proves the synthesized and the placed netlists equal to the RTL"
