@@ -64,9 +64,11 @@ module test_ctrl (
     );
 
     // Bypass the synchronizers in test mode
-    // The tester then controls every reset from the pin, as scan needs.
-    assign rst_core_n = test_mode ? rst_n : core_release;
-    assign rx_rst_n = test_mode ? rst_n : rx_release;
-    assign tx_rst_n = test_mode ? rst_n : tx_release;
+    // The tester then controls every reset from the pin, as scan needs. Each bypass
+    // is a kit multiplexer, because synthesis otherwise adds a consensus term that
+    // leaves the raw pin wired to every reset pin in normal operation too.
+    sg13g2_mux2_1 u_core_reset_mux (.A0(core_release), .A1(rst_n), .S(test_mode), .X(rst_core_n));
+    sg13g2_mux2_1 u_rx_reset_mux (.A0(rx_release), .A1(rst_n), .S(test_mode), .X(rx_rst_n));
+    sg13g2_mux2_1 u_tx_reset_mux (.A0(tx_release), .A1(rst_n), .S(test_mode), .X(tx_rst_n));
 
 endmodule
