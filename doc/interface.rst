@@ -369,6 +369,11 @@ compares its fill with the centre, 144 bytes:
 * no justification in the three superframes after one, nor in a superframe
   that carries NDF or the three after it.
 
+One justification in four superframes moves a VT by one byte in 416, so the
+generator follows a transmit clock that differs from the receive rate by up to
+0.24%. A larger offset drives the fill out of its window and re-centres the
+VT with NDF.
+
 The NDF bits are 0110, and 1001 for one superframe after a new pointer. A new
 pointer is sent after each re-centre of the generator and after each
 realignment that it reaches. The generator re-centres when its fill leaves 16
@@ -499,5 +504,10 @@ Scan
 ----
 
 In scan shift, chain k (0 to 7) shifts in from ``rx_data[k]`` and out on
-``tx_data[k]``. The tester drives ``clk`` with a 10 ns pulse every 40 ns,
+``tx_data[k]``. The registers fall into four clock groups, and in shift group g
+takes ``clk`` g delay steps late (at least 2.9 ns a step at the fast corner), so
+the DS1 pins of lane g change one group step after those of lane g - 1. In
+capture every group takes ``clk`` directly. In test mode the receive and
+transmit bus registers run on groups 0 and 3, so ``tx_spe`` and ``tx_c1j1v1``
+keep moving while ``tx_data`` carries the chain tails. The tester drives ``clk`` with a 10 ns pulse every 40 ns,
 changes inputs 30 ns after the rising edge and strobes outputs at 36 ns.

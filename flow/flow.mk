@@ -115,3 +115,9 @@ floorplan-cases:
 # Netlist of the placed design, for the equivalence check of every landing
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_resize.odb
 	SIM_DB=$< SIM_OUT=$@ $(call layout-stage,tools/sim/write_netlist.tcl,$(FLOW_DIR)/placed_netlist.log)
+
+# Small picture of the final layout, committed for the README
+.PHONY: picture
+picture: $(FLOW_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=600 PICTURE_GRID=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/readme_picture.log

@@ -62,3 +62,21 @@ both in ns; area is the standard-cell area without fill.
      - not finished
      -
      - ``r05_signoff_first.rst``
+   * - r06
+     - whole sign-off, OPEN
+     - +1.108
+     - 0
+     - +0.038
+     - 3 edges by 1 track
+     - 0 router; density 10 windows
+     - 918,186
+     - ``r06_second_pass.rst``
+   * - r07
+     - bench mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r07_mutants.rst``

@@ -64,14 +64,13 @@ model = ["views/bondpad_70x70.v"]
 name = ["u_core.gen_lane*.u_ds1_out.ds1_clk*", "u_core.gen_lane*.u_ds1_out.ds1_data*",
         "u_core.u_tx_bus_if.bus_word[8]*", "u_core.u_tx_bus_if.bus_word[9]*",
         "u_core.u_mbist_ctrl.bist_mode*", "u_core.u_mbist_ctrl.status_busy*",
-        "u_core.gen_lane[0].u_desync_lane.phase_e4[9]*", "u_core.gen_lane[1].u_desync_lane.preset_shift[2]*",
-        "u_core.u_vt_pointer_interp.candidate[5][4]*", "u_core.gen_lane[2].u_desync_lane.u_bist_phase.read_data[20]*",
-        "u_core.gen_lane[2].u_desync_lane.phase_e2[30]*", "u_core.u_vt_pointer_gen.v2_byte[23][0]*",
-        "u_core.u_tx_bus_if.fifo_word[3][9]*", "u_core.gen_lane[3].u_ds1_out.ds1_clk[6]*",
-        "u_core.gen_lane[0].u_desync_lane.u_requester.rd_vt[4]*", "u_core.gen_lane[0].u_desync_lane.phase_e3[9]*",
-        "u_core.gen_lane[1].u_desync_lane.integrator_e4[18]*", "u_core.u_vt_pointer_interp.candidate[6][4]*",
-        "u_core.gen_lane[2].u_desync_lane.u_bist_phase.read_data[21]*", "u_core.gen_lane[2].u_desync_lane.integrator_write[31]*",
-        "u_core.u_vt_pointer_gen.sf_just[26][1]*", "u_core.u_tx_bus_if.fifo_word[2][8]*"]
+        "u_core.gen_lane[0].u_desync_lane.integrator_e2[11]*", "u_core.u_config_regs.gain_ki[2]*",
+        "u_core.gen_lane[1].u_desync_lane.u_bist_integ.addr[2]*", "u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[28]*",
+        "u_core.u_vt_pointer_interp.just[18][0]*", "u_core.gen_lane[1].u_desync_lane.u_bist_integ.addr[3]*",
+        "u_core.u_vt_pointer_interp.candidate[27][3]*", "u_core.gen_lane[2].u_desync_lane.integrator_e2[26]*",
+        "u_core.u_vt_pointer_gen.holdoff[23][1]*", "u_core.gen_lane[2].u_desync_lane.phase_e5[25]*",
+        "u_core.u_elastic_store.tag_data[0][4]*", "u_core.u_vt_pointer_gen.v2_byte[22][3]*",
+        "u_core.u_elastic_store.tag_read[0][4]*"]
 reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at pins in shift (DS1 and status outputs, the transmit bus registers on group 3, the chain heads behind rx_data[k] and the chain tails ahead of tx_data[k], from scan_chains.txt) sit in all four groups, and slack holds each of them to the tester's 30 ns input and 36 ns strobe times. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
 
 # board load of 10 pF on every output pad
