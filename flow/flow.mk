@@ -94,8 +94,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/metal_fill.gds flow/fill.py
 	klayout -zz -r flow/fill.py -rd input=$< -rd output=$@ 2>&1 | tee $(FLOW_DIR)/fill.log
 
 # Sign-off of the final layout
+# The project's own checks and netlist simulations run after it, each to its end,
+# and the target fails if any of them failed.
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) netlist-sims || status=1; \
+	exit $$status
 
 # Pictures
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl flow/settings.tcl
