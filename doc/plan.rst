@@ -212,8 +212,8 @@ The die is square. The pad ring needs 25 pads of 80 um and two 180 um corners
 on its longest side, plus a 70 um bond pad outside each pad cell (the kit's pad
 cells have no bond opening) and 70 um for the seal ring. The core is sized for
 54% utilization with the macros: 1.30 mm2 of macros and 0.78 mm2 of cells at
-scan-flop size give a core of 1,964 um x 1,966 um, and the die is 2,706 um a
-side. The outline is fixed at RTL freeze.
+scan-flop size give a core of about 1,968 um a side, and the die is 2,710 um a
+side (7,344,100 um2). The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,13 @@ domain. Its minimum low time of 1 us covers four periods of each bus clock,
 which the FIFO pointers and the two-stage synchronizers on both sides need. In
 test mode the synchronizers are bypassed so that the tester controls reset
 directly, and the tester holds ``rst_n`` high through shift and capture.
+
+RTL freeze
+----------
+
+The RTL is frozen from the change that made each reset bypass a kit
+multiplexer (run r08). At freeze the bench reaches the coverage target on
+lines and branches, the die is 2,710 um square with a core of 3,874,795 um2,
+and the synthesized design has 35,859 logic cells. A later RTL change needs a
+reason from a report, a review or a failing test, and is made as an ECO patch
+on the frozen design.

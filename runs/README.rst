@@ -80,3 +80,12 @@ both in ns; area is the standard-cell area without fill.
      -
      -
      - ``r07_mutants.rst``
+   * - r08
+     - whole sign-off with ``--record``, FAIL
+     - -0.016
+     - -0.016
+     - +0.039
+     - 2 edges by 1 track
+     - 0 router; density 10 windows
+     - 924,401
+     - ``r08_third_pass.rst``
