@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and again later by a second reading of the plan.
-Each finding below gives the case that fails, its severity, the fix now in the
-specification or the reason for none, and the test or run that covers it.
+The plan went through a review before design work, with only the requirements
+and the plan as input, and through a second reading later (rows S1 to S4).
+Rows S5 and S6 were found by the reference model. Each finding below gives the
+case that fails, its severity, the fix now in the specification or the reason
+for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
