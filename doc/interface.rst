@@ -199,9 +199,10 @@ rises only on the cycles of its own step, a fixed residue modulo 7 from the end
 of reset. One step adds the channel's frequency word to its 32-bit
 phase accumulator, and a carry out of bit 31 sends one DS1 bit.
 
-A disabled channel keeps both pins at 0. An enabled channel whose VT is not in
-the normal pointer state, or which is in its frequency preset, sends all ones
-(DS1 AIS) at the nominal rate.
+A disabled channel keeps both pins at 0. An enabled channel sends all ones
+(DS1 AIS) while it is in its frequency preset, at the nominal rate, and while
+its VT is not in the normal pointer state, at the rate it was tracking
+(``F_nom`` plus the integrator, with the phase error taken as 0).
 
 A channel starts afresh when it is enabled and when its VT enters NORM. It then
 sends ones while its store region takes 144 new bytes (0.69 ms), waits for its
