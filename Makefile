@@ -45,9 +45,10 @@ equiv-placed: $(FLOW_DIR)/placed.v
 	$(run-equivalence)
 
 # Continuous integration
-# The reference model, the bench on the RTL with mutants, the flow through
-# placement with its equivalence, early sign-off and the floorplan check.
-test: model-test bench-check early-check equiv-placed floorplan-check floorplan-cases
+# The reference model, the bench on the RTL with coverage and mutants, the flow
+# through placement with its equivalence, early sign-off, the floorplan check and
+# the bad inputs that each own check must fail on.
+test: model-test bench-check early-check equiv-placed floorplan-check floorplan-cases check-cases
 
 model-test:
 	python3 -m pytest -q tests/model
