@@ -30,7 +30,7 @@ SIM_MODELS := \
 # Runs bench file $(1) on netlist $(2) with options $(3) into log $(4). Zero-delay
 # runs leave the cells' specify blocks off; timed runs annotate them.
 run-netlist-sim = $(SIM_TOOL) sim --top $(basename $(notdir $(1))) --seed $(SIM_SEED) --threads $(TOOL_THREADS) \
-  -DFUNCTIONAL +seed=$(SIM_SEED) $(3) $(1) $(2) $(SIM_MODELS) 2>&1 | tee $(4)
+  -DFUNCTIONAL +seed=$(SIM_SEED) +incdir+tests/netlist $(3) $(1) $(2) $(SIM_MODELS) 2>&1 | tee $(4)
 ZERO_DELAY := -nospecify
 
 # Pass on a PASS line and exit status 0 only
@@ -108,7 +108,7 @@ netlist-sim-cases: $(SIM_NETLIST_STEP) stagger-sdf
 	python3 scripts/netlist_tie.py --netlist $(SIM_NETLIST) --chains $(CHAINS) --chain-flop 5:300 --pin SCD --value 0 --out $(CASES_DIR)/cut/netlist.v
 	$(call netlist-sim-fails,tests/scan/scan_shift_tb.sv,$(CASES_DIR)/cut/netlist.v,$(ZERO_DELAY) +incdir+$(CASES_DIR)/cut,$(CASES_DIR)/cut/scan.log,netlist with chain 5 cut at position 300)
 	$(call netlist-sim-fails,tests/bist/bist_tb.sv,$(SIM_NETLIST),$(ZERO_DELAY) +stuck_macro=7,$(CASES_DIR)/stuck/bist.log,macro 7 with read bit 5 stuck at 0)
-	python3 scripts/netlist_tie.py --netlist $(SIM_NETLIST) --cell 'u_core.gen_lane[1].u_desync_lane.slot[0]$$_DFF_PP0_' --pin RESET_B --value 1 --out $(CASES_DIR)/unreset/netlist.v
+	python3 scripts/netlist_tie.py --netlist $(SIM_NETLIST) --cell 'u_core.gen_lane[1].u_desync_lane.slot[0]' --pin RESET_B --value 1 --out $(CASES_DIR)/unreset/netlist.v
 	$(call netlist-sim-fails,tests/reset/reset_tb.sv,$(CASES_DIR)/unreset/netlist.v,$(ZERO_DELAY),$(CASES_DIR)/unreset/reset.log,netlist with the slot counter of lane 1 out of reset)
 	python3 scripts/netlist_tie.py --netlist $(SIM_DIR)/$(LAYOUT_NAME).v --cell u_core.u_clock_stagger.u_shift_gate.u_cell --pin GATE --value 1 --out $(CASES_DIR)/ungated/netlist.v
 	$(call netlist-sim-fails,tests/stagger/stagger_tb.sv,$(CASES_DIR)/ungated/netlist.v,$(call STAGGER_RUN,slow,max),$(CASES_DIR)/ungated/stagger.log,stagger without its shift clock gate)
