@@ -23,7 +23,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist to copy")
     parser.add_argument("--out", required=True, help="netlist copy to write")
-    parser.add_argument("--cell", help="instance name of the cell")
+    parser.add_argument("--cell", help="instance name of the cell, or of a register without its flop suffix")
     parser.add_argument("--chains", help="chain listing, to name the cell by its chain place")
     parser.add_argument("--chain-flop", metavar="CHAIN:POS", help="the flop at this chain place")
     parser.add_argument("--pin", required=True, help="pin to tie")
@@ -43,6 +43,9 @@ def main():
     match = re.search(r"(?m)^\s*\w+\s+" + re.escape("\\" + name + " ") + r"\s*\(", text)
     if match is None:
         match = re.search(r"(?m)^\s*\w+\s+" + re.escape(name) + r"\s*\(", text)
+    # Name a register's flop without the suffix that synthesis gives it
+    if match is None:
+        match = re.search(r"(?m)^\s*\w+\s+" + re.escape("\\" + name + "$_") + r"\S*\s*\(", text)
     if match is None:
         print(f"netlist tie: no instance {name} in {args.netlist}", file=sys.stderr)
         return 1
