@@ -96,9 +96,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/metal_fill.gds flow/fill.py
 # Sign-off of the final layout
 # The project's own checks and netlist simulations run after it, each to its end,
 # and the target fails if any of them failed.
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) netlist-sims || status=1; \
 	exit $$status
