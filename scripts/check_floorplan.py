@@ -2,15 +2,17 @@
 """Floorplan and scan check."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 RULES = [
     "die", "utilization", "keepout", "pads", "macros", "layers",
-    "scan_chains", "scan_cover", "scan_nets", "scan_enable",
+    "scan_chains", "scan_cover", "scan_nets", "scan_enable", "scan_offsets",
 ]
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -579,6 +581,40 @@ def check_scan_chains(layout, settings, masters, chains):
     return f"{count} chains of {min(lengths)} to {max(lengths)} flops, groups only towards earlier ones"
 
 
+def register_name(flop):
+    """A chain flop's register as the sign-off configuration names it."""
+    return flop.replace("\\", "").split("$")[0] + "*"
+
+
+def name_matches(pattern, name):
+    """Match a name against a pattern whose brackets stand for themselves."""
+    return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+
+
+def check_scan_offsets(layout, settings, masters, chains):
+    chains = need_chains(chains)
+    path = Path(settings[("signoff", "config")])
+    if not path.exists():
+        raise Failure(f"no sign-off configuration {path}")
+    tables = [table.get("name", []) for table in tomllib.loads(path.read_text()).get("timing", {}).get("offset", [])]
+    ends = set()
+    for chain in chains.values():
+        ends.add(register_name(chain["flops"][0][1]))
+        ends.add(register_name(chain["flops"][-1][1]))
+    flops = {register_name(name) for chain in chains.values() for _, name in chain["flops"]}
+
+    # Every chain end needs an offset, and the table of chain ends may name no other
+    # That table names single registers alone, some of them flops of the chains.
+    uncovered = sorted(end for end in ends if not any(name_matches(p, end[:-1]) for t in tables for p in t))
+    single = [t for t in tables if set(t) & flops and all(p.count("*") == 1 and p.endswith("*") for p in t)]
+    stale = sorted(p for t in single for p in t if p not in ends)
+    if uncovered or stale:
+        raise Failure(f"{path.name} gives no offset to {len(uncovered)} chain ends ({', '.join(uncovered[:3])}) "
+                      f"and names {len(stale)} flops that are no chain end ({', '.join(stale[:3])}); "
+                      f"the chain ends are {sorted(ends)}")
+    return f"every one of the {len(ends)} chain heads and tails has an offset, and no other flop of a chain"
+
+
 def check_scan_cover(layout, settings, masters, chains):
     chains = need_chains(chains)
     scan = {name for name, c in layout.components.items() if c["master"].startswith("sg13g2_sdf")}
@@ -672,11 +708,13 @@ CHECKS = {
     "scan_cover": check_scan_cover,
     "scan_nets": check_scan_nets,
     "scan_enable": check_scan_enable,
+    "scan_offsets": check_scan_offsets,
 }
 
 
-def run(def_path, chains_path, settings_path, rules, masters):
+def run(def_path, chains_path, settings_path, rules, masters, config_path):
     settings = read_settings(settings_path)
+    settings[("signoff", "config")] = config_path
     layout = read_def(def_path)
     chains = read_chains(chains_path) if chains_path and Path(chains_path).exists() else None
     failed = []
@@ -691,13 +729,14 @@ def run(def_path, chains_path, settings_path, rules, masters):
 
 
 # Run the bad inputs, each of which must fail its rule
-def run_cases(folder, settings_path, masters):
+def run_cases(folder, settings_path, masters, config_path):
     wrong = 0
     cases = sorted(path for path in Path(folder).iterdir() if path.is_dir())
     for case in cases:
         rule = (case / "rule").read_text().strip()
         print(f"case {case.name}, rule {rule}")
-        failed = run(case / "layout.def", case / "scan_chains.txt", settings_path, [rule], masters)
+        config = case / "signoff.toml" if (case / "signoff.toml").exists() else config_path
+        failed = run(case / "layout.def", case / "scan_chains.txt", settings_path, [rule], masters, config)
         if rule not in failed:
             print(f"WRONG: case {case.name} passed rule {rule}")
             wrong += 1
@@ -710,19 +749,20 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--signoff", default="signoff/flatiron_vtm.toml", help="sign-off configuration with the scan offsets")
     parser.add_argument("--only", help="rules to run, parted by commas")
     parser.add_argument("--cases", help="folder of bad inputs that must each fail")
     args = parser.parse_args()
 
     masters = read_lefs(kit_lefs())
     if args.cases:
-        sys.exit(0 if run_cases(args.cases, args.settings, masters) else 1)
+        sys.exit(0 if run_cases(args.cases, args.settings, masters, args.signoff) else 1)
     rules = args.only.split(",") if args.only else RULES
     unknown = [rule for rule in rules if rule not in CHECKS]
     if unknown:
         parser.error(f"unknown rules {unknown}")
     print(f"Checking {args.def_path} and {args.chains}")
-    failed = run(args.def_path, args.chains, args.settings, rules, masters)
+    failed = run(args.def_path, args.chains, args.settings, rules, masters, args.signoff)
     print("floorplan check: " + ("failed " + ", ".join(failed) if failed else "passed"))
     sys.exit(1 if failed else 0)
 

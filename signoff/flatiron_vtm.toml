@@ -63,15 +63,21 @@ model = ["views/bondpad_70x70.v"]
 [[timing.offset]]
 name = ["u_core.gen_lane*.u_ds1_out.ds1_clk*", "u_core.gen_lane*.u_ds1_out.ds1_data*",
         "u_core.u_tx_bus_if.bus_word[8]*", "u_core.u_tx_bus_if.bus_word[9]*",
-        "u_core.u_mbist_ctrl.bist_mode*", "u_core.u_mbist_ctrl.status_busy*",
-        "u_core.gen_lane[0].u_desync_lane.integrator_e2[11]*", "u_core.u_config_regs.gain_ki[2]*",
+        "u_core.u_mbist_ctrl.bist_mode*", "u_core.u_mbist_ctrl.status_busy*"]
+reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at output pins in shift (DS1 and status outputs, and the transmit bus registers on group 3) sit in all four groups, and slack holds each of them to the tester's 36 ns strobe time. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
+
+# chain heads behind rx_data[k] and tails ahead of tx_data[k], from scan_chains.txt
+# of the current stitch, but for those that the table above names already; the
+# floorplan check fails when this list and the stitch disagree
+[[timing.offset]]
+name = ["u_core.gen_lane[0].u_desync_lane.integrator_e2[11]*", "u_core.u_config_regs.gain_ki[2]*",
         "u_core.gen_lane[1].u_desync_lane.u_bist_integ.addr[2]*", "u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[28]*",
         "u_core.u_vt_pointer_interp.just[18][0]*", "u_core.gen_lane[1].u_desync_lane.u_bist_integ.addr[3]*",
         "u_core.u_vt_pointer_interp.candidate[27][3]*", "u_core.gen_lane[2].u_desync_lane.integrator_e2[26]*",
         "u_core.u_vt_pointer_gen.holdoff[23][1]*", "u_core.gen_lane[2].u_desync_lane.phase_e5[25]*",
         "u_core.u_elastic_store.tag_data[0][4]*", "u_core.u_vt_pointer_gen.v2_byte[22][3]*",
         "u_core.u_elastic_store.tag_read[0][4]*"]
-reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at pins in shift (DS1 and status outputs, the transmit bus registers on group 3, the chain heads behind rx_data[k] and the chain tails ahead of tx_data[k], from scan_chains.txt) sit in all four groups, and slack holds each of them to the tester's 30 ns input and 36 ns strobe times. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
+reason = "the chain heads and tails shift in from the tester's inputs at 30 ns and out to its strobe at 36 ns of the 40 ns shift cycle, while their groups are clocked up to three stagger steps after clk; slack holds each of them to those tester times."
 
 # board load of 10 pF on every output pad
 [[timing.macro_pin]]
