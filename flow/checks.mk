@@ -21,7 +21,7 @@ check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tool
 checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 	@status=0; \
 	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
-	python3 scripts/check_layout.py --only scan_balance,hold_buffers --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR) || status=1; \
+	python3 scripts/check_layout.py --only scan_balance,hold_buffers,supply_feed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR) || status=1; \
 	python3 scripts/check_layout.py --only utilization --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR)/placed || status=1; \
 	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
 	echo "checks: $$(grep -h '^FAIL' $(CHECKS_DIR)/*.txt $(CHECKS_DIR)/placed/*.txt | wc -l) failed, summaries in $(CHECKS_DIR)"; \

@@ -150,6 +150,26 @@ foreach {net volts} $ir(nets) {
   puts $info "supply\t$net\t$volts"
 }
 
+# Find the supply pad of a net nearest a point
+# The grid builder may land a pad's strap on the next pad of the ring, whose rail
+# carries the current on for that short way.
+proc feeding_pad {net x y} {
+  set master [dict get {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} $net]
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x)
+                      + abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$inst getName]]
+    }
+  }
+  return [lindex $best 1]
+}
+
 # Write the sources of each rail
 # A rail is fed where its straps land on the core supply pads.
 foreach {net volts} $ir(nets) {
@@ -171,8 +191,9 @@ foreach {net volts} $ir(nets) {
         set y [microns [expr {(max([$wire yMin], [$box yMin]) + min([$wire yMax], [$box yMax])) / 2}]]
         set size [microns [expr {min([$wire xMax] - [$wire xMin], [$wire yMax] - [$wire yMin])}]]
         puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
-        puts $info [format "source\t%s\t%s\t%.3f\t%.3f\t%.3f" $net [$inst getName] $x $y $size]
-        puts "$net fed at [$inst getName] on [[$wire getTechLayer] getName]"
+        set pad [feeding_pad $net $x $y]
+        puts $info [format "source\t%s\t%s\t%.3f\t%.3f\t%.3f" $net $pad $x $y $size]
+        puts "$net fed from $pad at [$inst getName] on [[$wire getTechLayer] getName]"
         incr count
       }
     }
@@ -188,7 +209,8 @@ foreach {net volts} $ir(nets) {
   set voltages [file join $out ir_${load}_$net.voltages.csv]
   set_pdnsim_net_voltage -net $net -voltage $volts
   puts "Writing $voltages"
-  analyze_power_grid -net $net -vsrc [file join $out ir_${load}_$net.vsrc] -voltage_file $voltages
+  analyze_power_grid -net $net -vsrc [file join $out ir_${load}_$net.vsrc] -voltage_file $voltages \
+    -enable_em -em_outfile [file join $out ir_${load}_$net.currents.csv]
 }
 
 # Mark the load as solved

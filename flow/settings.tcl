@@ -122,6 +122,9 @@ set pdn(ring_offset) 5
 set pdn(mesh_width) 6
 set pdn(mesh_pitch) 120
 set pdn(rail_width) 0.44
+# Straps from the north and south supply pads to the ring, and their clearance
+set pdn(pad_strap_width) 20
+set pdn(pad_strap_gap) 5
 set pdn(sram_strap_width) 4
 set pdn(sram_strap_pitch) 20
 

@@ -39,7 +39,7 @@ def read_info(folder, load):
             elif fields[0] == "supply" and len(fields) == 3:
                 info["supply"][fields[1]] = float(fields[2])
             elif fields[0] == "source" and len(fields) == 6:
-                info["sources"][fields[1]].append((fields[2], float(fields[3]), float(fields[4])))
+                info["sources"][fields[1]].append((fields[2], float(fields[3]), float(fields[4]), float(fields[5])))
             else:
                 raise ValueError
         except ValueError:
@@ -67,6 +67,30 @@ def read_voltages(folder, load, net):
     if not points:
         raise Failure(f"{path.name} lists no pins")
     return points
+
+
+def pad_currents(folder, load, net, sources):
+    """Share the rail's current out by pad: the current of each wire piece that leaves a source's square."""
+    path = need(Path(folder) / f"ir_{load}_{net}.currents.csv")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("Node0 Layer"):
+        raise Failure(f"{path.name} has no current header")
+    boxes = [(pad, x - size / 2, y - size / 2, x + size / 2, y + size / 2) for pad, x, y, size in sources]
+    currents = defaultdict(float)
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        try:
+            ends = [(float(fields[1]), float(fields[2])), (float(fields[4]), float(fields[5]))]
+            current = abs(float(fields[6]))
+        except (ValueError, IndexError):
+            raise Failure(f"{path.name}:{number}: unparsed line") from None
+        for pad, x0, y0, x1, y1 in boxes:
+            inside = [x0 <= x <= x1 and y0 <= y <= y1 for x, y in ends]
+            if inside[0] != inside[1]:
+                currents[pad] += current
+    if not currents:
+        raise Failure(f"{path.name}: no current leaves a source")
+    return currents
 
 
 def total_power(folder, load):
@@ -142,7 +166,7 @@ def write_map(out, name, info, drops, limit_volts, sources):
     for i in range(int((cy1 - cy0) / step) + 1):
         paint(cx0, cy0 + i * step, (255, 255, 255))
         paint(cx1, cy0 + i * step, (255, 255, 255))
-    for _, x, y in sources:
+    for _, x, y, _ in sources:
         for dy in range(-4, 5):
             for dx in range(-4, 5):
                 paint(x + dx * step, y + dy * step, (255, 255, 255))
@@ -173,7 +197,7 @@ def check_ir(inputs, report):
             drops = [(x, y, LOAD_SCALE * abs(nominal - v)) for x, y, v in read_voltages(folder, load, net)]
             x, y, drop = max(drops, key=lambda item: item[2])
             share = drop / volts
-            pads = sorted({pad for pad, _, _ in info["sources"][net]})
+            pads = sorted({pad for pad, _, _, _ in info["sources"][net]})
             report.line(f"{load} {net}: worst drop {1000 * drop:.2f} mV, {100 * share:.2f}% at ({x:.0f}, {y:.0f}) um; "
                         f"fed at {len(pads)} pads: {' '.join(pads)}")
             write_map(out, f"ir_{load}_{net}", info, drops, limit_volts, info["sources"][net])
@@ -185,6 +209,16 @@ def check_ir(inputs, report):
     message = f"worst drop {100 * worst[0]:.2f}% on {worst[1]} at {LOAD_SCALE} times the load, limit {100 * DROP_MAX:.1f}%"
     if worst[0] > DROP_MAX:
         raise Failure(message)
+
+    # Share of each rail's current by pad, at 1.25 times the load
+    for load in LOADS:
+        info = read_info(folder, load)
+        for net in NETS:
+            currents = pad_currents(folder, load, net, info["sources"][net])
+            total = sum(currents.values())
+            shares = ", ".join(f"{pad} {LOAD_SCALE * 1000 * amps:.2f} mA ({100 * amps / total:.0f}%)"
+                               for pad, amps in sorted(currents.items()))
+            report.line(f"{load} {net} current by pad, {LOAD_SCALE * 1000 * total:.2f} mA in all: {shares}")
     return message
 
 

@@ -127,9 +127,13 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # core: two on the west side and one on the east for each net, on TopMetal2
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 285.0, 688.0], ["TopMetal2", 285.0, 1809.0], ["TopMetal2", 2425.0, 1335.0]]
-sources.VSS = [["TopMetal2", 305.0, 714.6], ["TopMetal2", 305.0, 784.0], ["TopMetal2", 305.0, 1835.6],
-               ["TopMetal2", 305.0, 1906.0], ["TopMetal2", 2405.0, 1361.6], ["TopMetal2", 2405.0, 1428.0]]
+# one feed point on each strap from a core supply pad to the core ring, where the strap
+# crosses the pad row; the layout check supply_feed holds this list to the layout
+sources.VDD = [["TopMetal2", 300.0, 688.0], ["TopMetal2", 300.0, 1809.0], ["TopMetal2", 2410.0, 1335.0],
+               ["TopMetal2", 1287.0, 2410.0], ["TopMetal2", 1373.0, 300.0]]
+sources.VSS = [["TopMetal2", 310.0, 714.7], ["TopMetal2", 310.0, 784.0], ["TopMetal2", 310.0, 1835.7],
+               ["TopMetal2", 310.0, 1906.0], ["TopMetal2", 2400.0, 1361.7], ["TopMetal2", 2400.0, 1428.0],
+               ["TopMetal1", 1287.0, 2400.0], ["TopMetal1", 1373.0, 310.0]]
 
 # per-VT flags that synthesis re-encodes
 [[retimed]]
