@@ -218,6 +218,89 @@ dict for {key iterms} $memories {
 }
 detailed_placement
 
+# Tap the bus clocks' test inputs where they meet their group
+# In test mode each bus clock multiplexer passes a group clock to the bus registers
+# through the bus tree, which is built for the bus clock alone. Its test input starts
+# on a leaf of the group tree, so those registers would be clocked a whole bus tree
+# after the group. The input moves up its group's path, to the net whose arrival plus
+# the delay from the multiplexer to the bus registers comes nearest the group's mean.
+proc group_path {net} {
+  set path [list $net]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[regexp $::scan(group_driver) [$inst getName] -> group]} {
+      return [list $group [lreverse $path]]
+    }
+    if {![is_buffer $inst]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend path $net
+  }
+}
+
+proc net_arrival {net} {
+  return [clock_arrival [$net getFirstOutput]]
+}
+
+estimate_parasitics -placement
+set means [group_means]
+foreach name $cts(bus_muxes) {
+  set mux [$block findInst $name]
+  set output [output_iterm $mux]
+  set bus_times {}
+  foreach sink [clock_sinks [$output getNet]] {
+    set time [clock_arrival $sink]
+    if {$time ne ""} {
+      lappend bus_times $time
+    }
+  }
+  if {[llength $bus_times] == 0} {
+    fail "no timed register behind $name"
+  }
+  set tree_delay [expr {[mean $bus_times] - [clock_arrival $output]}]
+  set found 0
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set trace [group_path [$iterm getNet]]
+    if {[llength $trace] == 0} {
+      continue
+    }
+    lassign $trace group path
+    set target [expr {[dict get $means $group] - $tree_delay}]
+    set best {}
+    foreach net $path {
+      set time [net_arrival $net]
+      if {$time eq ""} {
+        continue
+      }
+      set error [expr {abs($time - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $net $time]
+      }
+    }
+    if {$best eq ""} {
+      fail "no timed net on the path of group $group to $name"
+    }
+    lassign $best error net time
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "Bus clock %s: test input from %s to %s of group %d, %.3f ns plus %.3f ns of bus tree against the group's %.3f" \
+      $name $old [$net getName] $group $time $tree_delay [dict get $means $group]]
+    incr found
+  }
+  if {$found != 1} {
+    fail "$name has $found inputs from a group clock, not 1"
+  }
+}
+
 # Balance the groups on their trunks
 # The group trees differ in depth and reach. An early group gets its trunk buffers a
 # size smaller, one step at a time from its tap backwards, while it is more than the
