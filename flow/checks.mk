@@ -10,7 +10,7 @@ CHECK_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHE
 CHECK_IR := $(CHECKS_DIR)/ir_func.info $(CHECKS_DIR)/ir_shift.info
 CHECK_TCL_COMMON := flow/measure_load.tcl flow/clocks.tcl $(FLOW_COMMON)
 
-.PHONY: checks check-clocks check-layout check-ir check-cases
+.PHONY: checks check-clocks check-layout check-ir check-cases slack-gap
 
 # Run one measuring script with its log, by the tool call of tools/tools.mk
 check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
@@ -66,3 +66,12 @@ check-cases:
 	python3 scripts/check_clocks.py --cases $(CHECKS_CASES)/clocks --out $(CHECKS_DIR)
 	python3 scripts/check_layout.py --cases $(CHECKS_CASES)/layout --out $(CHECKS_DIR)
 	python3 scripts/check_ir.py --cases $(CHECKS_CASES)/ir --out $(CHECKS_DIR)
+
+# Setup slack of the final layout's worst endpoints against sign-off's report of it
+# Run after make signoff; the comparison sets the repair margins in flow/settings.tcl.
+SIGNOFF_TIMING := build/signoff/$(TOP)/timing/func/slow_1p08V_125C/sta.tsv
+$(CHECKS_DIR)/endpoints_func_slow.tsv: $(CHECKS_SPEF) flow/measure_endpoints.tcl $(CHECK_TCL_COMMON)
+	CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$@ $(call check-stage,flow/measure_endpoints.tcl,$(CHECKS_DIR)/endpoints_func_slow.log)
+
+slack-gap: $(CHECKS_DIR)/endpoints_func_slow.tsv
+	python3 scripts/slack_gap.py $< $(SIGNOFF_TIMING)

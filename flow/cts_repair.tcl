@@ -27,9 +27,11 @@ estimate_parasitics -placement
 puts "Timing behind the clock tree, before repair"
 report_scene_slack
 
-# Repair setup in every mode at both corners
-repair_timing -setup -setup_margin $repair(setup_margin)
-detailed_placement
+# Repair setup in every mode at both corners, where any is below the margin
+if {$::worst_slack(setup) < $repair(setup_margin)} {
+  repair_timing -setup -setup_margin $repair(setup_margin)
+  detailed_placement
+}
 
 # Repair hold in every mode at both corners
 # Shift mode is among them: its staggered groups meet where a chain passes from a

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 stage_begin final
-load_scenes 11_route
+load_scenes 12_eco
 
 # Fill the rows
 filler_placement $final(fillers)
@@ -63,7 +63,7 @@ puts $nofill [format "%.3f %.3f %.3f %.3f" \
 close $nofill
 
 # Time the extracted layout in every mode and corner
-extract_parasitics -for_timing -ext_model_file $final(rc_rules)
+time_extracted [result_path final.spef]
 set report [open [result_path final.timing.rpt] w]
 puts "Timing of the extracted layout"
 report_scene_slack $report

@@ -54,7 +54,10 @@ $(FLOW_DIR)/10_route_global.odb: $(FLOW_DIR)/9_cts_repair.odb flow/route_global.
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/10_route_global.odb flow/route_detail.tcl $(FLOW_COMMON)
 	$(call layout-stage,flow/route_detail.tcl,$(FLOW_DIR)/11_route.log)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.nofill &: $(FLOW_DIR)/11_route.odb flow/final.tcl $(FLOW_SCENES)
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/11_route.odb flow/eco.tcl $(FLOW_SCENES)
+	$(call layout-stage,flow/eco.tcl,$(FLOW_DIR)/12_eco.log)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.nofill &: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(FLOW_SCENES)
 	$(call layout-stage,flow/final.tcl,$(FLOW_DIR)/final.log)
 
 # GDS

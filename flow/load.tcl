@@ -57,7 +57,7 @@ proc read_constraints {} {
   if {[llength $unmatched] > 0} {
     fail "$::flow(sdc) names objects that do not exist ([llength $unmatched] warnings)"
   }
-  source $::kit(rc)
+  set_extraction_rules_file $::kit(rc_rules)
 }
 
 # Stop on unconstrained endpoints
@@ -69,6 +69,73 @@ proc check_endpoints {} {
     fail "$count unconstrained endpoints"
   }
   puts "Every endpoint is constrained"
+}
+
+# Find the nets from the input pads through buffers and inverters to the first cells
+# that are neither, clock nets left out
+proc input_pad_nets {pad_master} {
+  set nets {}
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $pad_master} {
+      set net [[$inst findITerm p2c] getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        lappend queue $net
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [get_nets [dict keys $nets]]
+}
+
+# Copy a parasitics file for one corner with its capacitance scaled
+# The copy is written under a name of its own and then moved, so that jobs that run
+# side by side never read half a file.
+proc corner_spef {path corner} {
+  set factor [dict get $::parasitics(cap_scale) $corner]
+  if {$factor == 1.0} {
+    return $path
+  }
+  set scaled "[file rootname $path]_$corner.spef"
+  set part "$scaled.[pid]"
+  set in [open $path r]
+  set out [open $part w]
+  set units 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      incr units
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$units != 1} {
+    file delete $part
+    fail "$path has $units capacitance unit lines, not 1"
+  }
+  file rename -force $part $scaled
+  return $scaled
 }
 
 proc microns {dbu} {

@@ -31,7 +31,7 @@ proc read_final_views {mode corner spef} {
   set ::flow(sdc) [format $::flow(mode_sdc) $mode]
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $spef
+  read_spef [corner_spef $spef $corner]
   check_parasitics
 }
 

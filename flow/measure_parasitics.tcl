@@ -7,9 +7,9 @@ stage_begin "parasitics for the checks"
 read_db [result_path final.odb]
 
 # Extract with the kit's rules, as the final stage does
-# The rules hold one model, so every corner times the same wires.
+# The rules hold one model, which the corners scale when they read it.
 define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $final(rc_rules)
+extract_parasitics -ext_model_file $kit(rc_rules)
 file mkdir [file dirname $spef]
 puts "Writing $spef"
 write_spef $spef.part

@@ -20,20 +20,19 @@ report_scene_slack
 # Repair on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin)
 
-# Keep hold repair off the nets behind the input pads
-# Hold repair on global routes padded the scan-in pins by up to 14 ns, though every
-# mode meets hold there by over a nanosecond, and so broke capture setup.
-set pad_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq $route(input_pad)} {
-    set net [[$inst findITerm p2c] getNet]
-    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-      lappend pad_nets [get_nets [$net getName]]
-    }
-  }
+# Repair setup only below its margin
+# Called with every endpoint above it, the repair still sized 498 cells and added 653
+# buffers.
+if {$::worst_slack(setup) < $repair(setup_margin)} {
+  repair_timing -setup -setup_margin $repair(setup_margin)
 }
+
+# Keep hold repair off the paths from the input pads to their first registers
+# Hold repair on global routes padded these paths by up to 14 ns, for coupling and
+# variation, though every mode meets hold there by over a nanosecond, and so broke
+# capture setup. With only the pads' own nets held, it padded the next net instead.
+set pad_nets [input_pad_nets $route(input_pad)]
 set_dont_touch $pad_nets
 repair_timing -hold -hold_margin $route(hold_margin)
 unset_dont_touch $pad_nets

@@ -35,7 +35,7 @@ proc load_scenes {name} {
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $::flow(modes) 0]
-  source $::kit(rc)
+  set_extraction_rules_file $::kit(rc_rules)
 }
 
 proc scene_names {} {
@@ -49,7 +49,9 @@ proc scene_names {} {
 }
 
 # Report the worst setup and hold path of each scene
+# The worst of all scenes is left in ::worst_slack(setup) and ::worst_slack(hold).
 proc report_scene_slack {{file ""}} {
+  array unset ::worst_slack
   foreach scene [scene_names] {
     foreach side {max min} {
       utl::teeStringBegin
@@ -64,11 +66,30 @@ proc report_scene_slack {{file ""}} {
         }
       }
       set kind [expr {$side eq "max" ? "setup" : "hold"}]
+      if {$worst ne "" && (![info exists ::worst_slack($kind)] || $worst < $::worst_slack($kind))} {
+        set ::worst_slack($kind) $worst
+      }
       set line [format "%-16s %-5s worst %s" $scene $kind [expr {$worst eq "" ? "none" : $worst}]]
       puts $line
       if {$file ne ""} {
         puts $file $line
       }
+    }
+  }
+}
+
+# Time every scene on the extracted wires, with each corner's capacitance
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::kit(rc_rules)
+  puts "Writing $spef"
+  write_spef $spef
+  set name [file rootname [file tail $spef]]
+  foreach corner {slow fast} {
+    read_spef -name ${name}_$corner [corner_spef $spef $corner]
+  }
+  foreach mode $::flow(modes) {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::kit(${corner}_libs) -spef ${name}_$corner
     }
   }
 }

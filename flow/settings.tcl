@@ -39,7 +39,13 @@ set kit(fast_libs) [list \
   $kit(ref)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $kit(ref)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $kit(ref)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
-set kit(rc) $kit(platform)/setRC.tcl
+# Parasitics
+# Every stage estimates wires from the extraction rules. The platform's per-layer
+# values, fitted on small designs, read long nets here at half the extracted
+# capacitance (0.055 pF for 0.107 pF on one net of 445 um).
+set kit(rc_rules) $kit(platform)/IHP_rcx_patterns.rules
+# The rules hold one model, and sign-off scales its capacitance by corner
+set parasitics(cap_scale) {slow 1.12 typ 1.0 fast 0.88}
 set kit(site) CoreSite
 
 # Keep the delay cells for the clock stagger
@@ -164,8 +170,11 @@ set cts(trunk_sizes) {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts(balance) 0.04
 
 # Timing repair behind the clock tree
-# Hold gets a margin, which the memories' inputs need at the fast corner
-set repair(setup_margin) 0.05
+# Setup is repaired to 0.2 ns: on global routes the worst 200 endpoints of run r08
+# read up to 0.155 ns kinder than sign-off, the capacitance that sign-off adds at
+# the slow corner on long wires. Hold gets a margin, which the memories' inputs
+# need at the fast corner.
+set repair(setup_margin) 0.2
 set repair(hold_margin) 0.15
 set repair(hold_area_share) 0.08
 
@@ -181,7 +190,13 @@ set route(hold_margin) 0.08
 # Trunks and upper tree levels on the thick upper layers, for a shorter insertion delay
 set route(clock_layers) Metal4-Metal5
 
+# Repair on the routed design
+# Extracted and scaled by corner as sign-off does, the worst 200 endpoints of run r08
+# read at most 9 ps kinder than sign-off in setup and 12 ps in hold. The margins
+# cover that, and hold keeps the 0.039 ns that sign-off gave r08 at the fast corner.
+set eco(setup_margin) 0.03
+set eco(hold_margin) 0.06
+
 # Fill and final views
 # Plain fill cells only: the decap cells break the kit's rule M1.b
 set final(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set final(rc_rules) $kit(platform)/IHP_rcx_patterns.rules
