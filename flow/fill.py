@@ -75,6 +75,7 @@ seal = region_of(layout, top, SEAL)
 if seal.is_empty():
     fail(f"no seal ring on {SEAL[0]}/{SEAL[1]}")
 room = seal.merged().holes().sized(-to_dbu(MARGIN))
+inside_seal = room.dup()
 
 # Take out the cells, the drawn shapes and the no-fill boxes
 outlines = db.Region()
@@ -112,6 +113,87 @@ for name, layers in (("Activ", [(1, 0), ACTIV_FILL]), ("GatPoly", [(5, 0), GATPO
         if index is not None:
             shapes += db.Region(top.begin_shapes_rec(index))
     print(f"{name} density {100 * shapes.merged().area() * dbu * dbu / die_area:.1f}%", flush=True)
+
+# Top up the metal density of short windows
+# The kit's metal fill lays its squares on a fixed grid, which leaves half the room
+# between routed wires empty: over the memories and the lanes some 800 um windows
+# stayed at 22 to 24% of Metal2 to Metal5 against the kit's 25%. Each window under the
+# target gets squares of 1 um wherever they fit, 0.42 um from wires and other fill,
+# the kit's spacings, on three grids offset by half a pitch so that each pass takes
+# gaps that the one before missed.
+METALS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+DENSITY_TARGET = 0.27
+TOP_UP_SQUARE = 1.0
+TOP_UP_ORIGINS = ((0.0, 0.0), (0.71, 0.0), (0.0, 0.71))
+SPACE_TO_METAL = 0.42
+SPACE_TO_FILL = 0.42
+THREADS = 8
+
+die_box = top.bbox()
+tile = to_dbu(WINDOW_STEP)
+columns = (die_box.width() + tile - 1) // tile
+rows = (die_box.height() + tile - 1) // tile
+
+
+# Sum each layer's metal, wires and fill merged, in tiles of half a window
+def tile_areas(drawn_index, fill_index):
+    processor = db.TilingProcessor()
+    processor.input("drawn", layout, top.cell_index(), drawn_index)
+    processor.input("fill", layout, top.cell_index(), fill_index)
+    processor.tile_size(WINDOW_STEP, WINDOW_STEP)
+    processor.tile_origin(die_box.left * dbu, die_box.bottom * dbu)
+    processor.dbu = dbu
+    processor.threads = THREADS
+    areas = {}
+
+    class Receiver(db.TileOutputReceiver):
+        def put(self, ix, iy, tile_box, obj, dbu_value, clip):
+            areas[(ix, iy)] = float(obj)
+
+    processor.output("areas", Receiver())
+    processor.queue("_output(areas, to_f((drawn + fill).merged.area(_tile.bbox)))")
+    processor.execute("metal density tiles")
+    return areas
+
+
+for name, number in METALS.items():
+    drawn_index = layout.layer(number, 0)
+    fill_index = layout.layer(number, 22)
+    areas = tile_areas(drawn_index, fill_index)
+    square = layout.create_cell(f"{name.upper()}_TOP_UP")
+    square.shapes(fill_index).insert(db.DBox(0, 0, TOP_UP_SQUARE, TOP_UP_SQUARE))
+    size = to_dbu(TOP_UP_SQUARE)
+    pitch = to_dbu(TOP_UP_SQUARE + SPACE_TO_FILL)
+    short = []
+    for ix in range(columns - 1):
+        for iy in range(rows - 1):
+            box = db.Box(die_box.left + ix * tile, die_box.bottom + iy * tile,
+                         min(die_box.left + (ix + 2) * tile, die_box.right),
+                         min(die_box.bottom + (iy + 2) * tile, die_box.top))
+            metal = sum(areas.get((ix + dx, iy + dy), 0.0) for dx in (0, 1) for dy in (0, 1))
+            density = metal / box.area()
+            if density < DENSITY_TARGET:
+                short.append((box, density))
+    for box, density in short:
+        drawn = db.Region(top.begin_shapes_rec_overlapping(drawn_index, box))
+        fill = db.Region(top.begin_shapes_rec_overlapping(fill_index, box))
+        nofill = db.Region(top.begin_shapes_rec_overlapping(layout.layer(number, 23), box))
+        free = (db.Region(box) & inside_seal) - nofill - drawn.sized(to_dbu(SPACE_TO_METAL)) \
+            - fill.sized(to_dbu(SPACE_TO_FILL))
+        for x0, y0 in TOP_UP_ORIGINS:
+            left = db.Region()
+            top.fill_region(free, square.cell_index(), db.Box(0, 0, size, size), db.Vector(pitch, 0),
+                            db.Vector(0, pitch), db.Point(to_dbu(x0), to_dbu(y0)), None,
+                            db.Vector(pitch - size, pitch - size), left)
+            free = left
+    placed = flatten_into_top(layout, top, square.cell_index())
+    if short:
+        print(f"{name}: {len(short)} windows under {100 * DENSITY_TARGET:.0f}%, the lowest at "
+              f"{100 * min(d for _, d in short):.1f}%; added {placed} squares, {time.time() - start:.0f} s", flush=True)
+    else:
+        print(f"{name}: every window at {100 * DENSITY_TARGET:.0f}% or more, {time.time() - start:.0f} s", flush=True)
 
 print(f"Writing {output}")
 options = db.SaveLayoutOptions()
