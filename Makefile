@@ -13,7 +13,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR := build/equiv
 NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: all synth equiv equiv-layout equiv-placed test model-test bench-check early-check
+.PHONY: all synth equiv equiv-layout equiv-placed reset-units test model-test bench-check early-check
 
 all: synth equiv flow gds equiv-layout
 
@@ -44,11 +44,17 @@ equiv-placed: EQUIV_DIR = build/equiv/placed
 equiv-placed: $(FLOW_DIR)/placed.v
 	$(run-equivalence)
 
+# Reset unit benches
+# Each reset alone and together at its minimum length, in each cycle of a bus FIFO
+# transfer and from random start states, each with the bad input it must fail on
+reset-units:
+	tests/unit/reset/run.sh
+
 # Continuous integration
-# The reference model, the bench on the RTL with coverage and mutants, the flow
-# through placement with its equivalence, early sign-off, the floorplan check and
-# the bad inputs that each own check must fail on.
-test: model-test bench-check early-check equiv-placed floorplan-check floorplan-cases check-cases
+# The reference model, the bench on the RTL with coverage and mutants, the reset
+# unit benches, the flow through placement with its equivalence, early sign-off,
+# the floorplan check and the bad inputs that each own check must fail on.
+test: model-test bench-check reset-units early-check equiv-placed floorplan-check floorplan-cases check-cases
 
 model-test:
 	python3 -m pytest -q tests/model

@@ -1,0 +1,172 @@
+Test plan
+=========
+
+flatiron-vtm is verified at three levels. Unit benches drive one unit, or a few
+units together, through their ports and check them cycle by cycle. The chip
+bench drives the RTL of the whole chip at its pins with receive streams from the
+reference model and checks the transmit bus and the DS1 pins against the model's
+cases. Netlist simulations run the routed netlist for what only the layout has,
+such as the scan chains, the clock stagger and the reset of every flop.
+
+Benches and runs
+----------------
+
+You run every command from the repository root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - bench or run
+     - what it covers
+     - command
+   * - model tests
+     - the reference model, and the committed cases against what the model writes
+     - ``make model-test``
+   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``rx_stop``, ``stuffing``, ``random`` and ``scan``
+     - the chip RTL at its pins, with line and branch coverage and the mutant runs
+     - ``make test`` (the sign-off's bench group)
+   * - lane unit benches in ``tests/unit/lane``
+     - ``desync_lane`` with its context loop, presets and gains, and ``mbist_engine`` on both macro sizes
+     - ``tests/unit/lane/run.sh``
+   * - store unit benches in ``tests/unit/store``
+     - ``rx_framer``, ``vt_pointer_interp``, ``elastic_store``, ``vt_pointer_gen`` and the path from the receive bytes to the transmit FIFO
+     - ``tests/unit/store/run.sh``
+   * - reset unit benches in ``tests/unit/reset``
+     - ``bus_reset``, both bus FIFOs with the reset synchronizers of ``test_ctrl``, and ``start_state``, the chip RTL reset from a start state
+     - ``make reset-units``, which ``make test`` runs
+   * - unit benches in ``tests/unit/infra``
+     - ``bus_fifo_tb``, ``clock_stagger_tb``, ``mbist_ctrl_tb`` and ``packet_decoder_tb``
+     - none yet, as the folder has no run script
+   * - netlist simulations
+     - scan shift, BIST, the four-state reset and the stagger edges on the routed netlist, and a bad input for each
+     - ``make netlist-sims`` and ``make netlist-sim-cases``
+   * - lane count runs
+     - the core built and run at 3 and 6 lanes
+     - ``make lanes-check``
+
+Every run of the chip bench starts with a pin reset of 1.2 us, except ``random``,
+which draws its length from 1.0 to 2.0 us.
+
+Reset cases
+-----------
+
+The chip has one reset pin and three clock domains (Interface, section Reset).
+A domain is in reset alone when its clock stops while ``rst_n`` is low, and it
+leaves reset two of its own rising edges after its clock runs again. The core is
+never in reset alone in the chip.
+
+``bus_reset`` drives the reset inputs of both bus FIFOs itself. It releases a
+reset alone on a rising edge of its own domain's clock, as the domain's
+synchronizer does, and it takes the resets together from ``rst_n`` through the
+synchronizers of ``test_ctrl``. Both bus streams run through every reset. Each
+bench run starts with a pin reset of the minimum length from the start state.
+The core side of each FIFO is also reset alone, to cover the FIFO's ports.
+
+``start_state`` gives the chip RTL a start state, holds ``rst_n`` low for 1 us
+and traces every output pin for 5 ms of the ``workload`` case. The zero start is
+the reference. The four-state start and random starts from seeds 1 to 4 must
+give the same pins in every core cycle. In a random start a register whose
+reset net already reads low takes the reset only on its next clock edge, so the
+bench checks the pins at 0 from the second edge of each bus clock on. It also
+holds the design's assertions off until ``rst_n`` rises, because a random state
+need not be one that the design reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - case
+     - run or bench
+     - what it checks
+   * - receive reset alone
+     - chip run ``resets``
+     - With ``rx_clk`` stopped, a 1 us pin reset leaves the receive side in reset for four frame times while the core and transmit sides run. Every VT must then go to VT AIS on the transmit bus and every enabled DS1 to all ones.
+   * -
+     - ``bus_reset``
+     - No receive word reaches the core while the receive side is in reset, and no word is lost or repeated after it (4 times in mid-traffic and 48 times across a transfer).
+   * - transmit reset alone
+     - chip run ``resets``
+     - ``tx_clk`` is stopped through a second pin reset and ``rx_clk`` restarted, so the transmit side alone stays in reset for 100 us. The transmit pins must stay at 0, and every VT must send a new pointer with NDF once ``tx_clk`` runs again.
+   * -
+     - ``bus_reset``
+     - ``tx_full`` and ``tx_side_reset`` stay high, the transmit pins stay at 0, no word taken before the reset ever leaves, and the words taken after it leave in order (4 times in mid-traffic and 52 times across a transfer).
+   * - core reset alone, FIFO core sides only
+     - ``bus_reset``
+     - The same receive and transmit checks, with the core sides of both FIFOs in reset and the bus sides running (104 resets).
+   * - each reset in mid-traffic
+     - chip run ``resets``
+     - 16 pin resets, 300 us into the ``workload`` case, each followed by a transmit frame within one frame time and by the bench's checks of the transmit bus and the DS1 pins.
+   * -
+     - ``bus_reset``
+     - Receive, transmit, core and pin resets, 4 of each at random times with both streams running, then every reset of both sweeps.
+   * - access in the first cycle after each reset ends
+     - ``bus_reset``
+     - The first word at the core must be the one sampled on the receive side's first edge out of reset, or on the second receive edge after the core side leaves reset, whichever is later. The bench pushes a transmit word in the first core cycle that takes one, and that word must be the first on the transmit pins (261 receive and 265 transmit first words a run).
+   * -
+     - lane unit benches
+     - The context read port of each lane must be closed in every cycle of reset.
+   * - minimum length, together
+     - chip run ``resets``
+     - Each of the 16 pin resets holds ``rst_n`` low for 1.0 to 1.32 us.
+   * -
+     - ``bus_reset``
+     - 105 pin resets of 1 us through ``test_ctrl``.
+   * -
+     - ``start_state``, ``make reset-sim``
+     - ``rst_n`` low for 1 us, on the chip RTL and on the routed netlist.
+   * - minimum length, alone
+     - ``bus_reset``
+     - Every receive, transmit and core reset alone lasts 1 us and ends on its own clock's next rising edge.
+   * - random start state
+     - ``start_state``
+     - The pins from the release on equal those from the zero start in every core cycle for 5 ms, with outputs at 0 in reset and never unknown after it. The trace holds transmit frames, VT payload and DS1 payload.
+   * -
+     - ``bus_reset``
+     - The whole bench from four states and from random starts 1 to 4 of ``test_ctrl``, ``rx_bus_if`` and ``tx_bus_if``.
+   * -
+     - ``make reset-sim``
+     - The routed netlist from unknown state, with every output known from the release on for 5 us.
+   * - each cycle of a receive transfer
+     - ``bus_reset``
+     - A receive, core or pin reset asserted in each of 48 core cycles, from the receive edge that samples a word to past the return of its read pointer to the receive side.
+   * -
+     - chip run ``resets``
+     - The release of the 16 pin resets falls in each of 16 core cycles after a receive clock edge.
+   * - each cycle of a transmit transfer
+     - ``bus_reset``
+     - One word pushed into the empty transmit FIFO, then a transmit, core or pin reset asserted in each of 52 core cycles from the push to past the return of the read pointer to the core.
+
+Bad inputs
+----------
+
+Each reset bench must fail on a bad input. The run script of the unit benches runs
+it after the good runs, and ``make netlist-sim-cases`` runs that of the netlist
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - bench
+     - bad input
+     - how it fails
+   * - ``bus_reset``
+     - every reset 30 ns long (``+reset_ns=30``), shorter than a bus clock period
+     - After a core reset alone the receive side still holds its old write pointer, so the core reads stale words, and transmit words are lost. The bench reports errors and prints its FAIL line.
+   * - ``start_state``
+     - ``rst_n`` never low (``+reset_ns=0``) from random start 1
+     - The pins differ from the zero start in the first window of the trace.
+   * - ``make reset-sim``
+     - the slot counter of lane 1 left out of reset in the netlist
+     - An output is unknown after the release.
+
+Running the reset benches
+-------------------------
+
+``tests/unit/reset/run.sh`` runs both benches, or those that you name
+(``bus_reset``, ``start_state``). It writes the logs into ``build/unit/reset``,
+or into the folder that you give in ``BUILD_DIR``, and ``SEEDS`` sets the random
+starts. ``bus_reset`` takes a few seconds in all, and ``start_state`` about half
+a minute a start. The script ends on a line that counts the passed and failed
+runs, and it exits non-zero when one failed.
