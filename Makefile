@@ -13,7 +13,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR := build/equiv
 NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: all synth equiv equiv-layout equiv-placed reset-units test model-test bench-check early-check
+.PHONY: all synth equiv equiv-layout equiv-placed views reset-units test model-test bench-check early-check
 
 all: synth equiv flow gds equiv-layout
 
@@ -22,6 +22,7 @@ include flow/flow.mk
 include tools/sim.mk
 include flow/checks.mk
 include tools/lanes.mk
+include flow/views.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -43,6 +44,10 @@ equiv-placed: NETLIST = $(FLOW_DIR)/placed.v
 equiv-placed: EQUIV_DIR = build/equiv/placed
 equiv-placed: $(FLOW_DIR)/placed.v
 	$(run-equivalence)
+
+# Hand-off views
+# Every view of the final layout, each checked that it can be used
+views: views-check
 
 # Reset unit benches
 # Each reset alone and together at its minimum length, in each cycle of a bus FIFO

@@ -1,0 +1,1 @@
+0,/^      LAYER Metal5 ;/s//      LAYER Metal9 ;/

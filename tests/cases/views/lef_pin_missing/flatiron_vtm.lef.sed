@@ -1,0 +1,1 @@
+/^  PIN rx_spe$/,/^  END rx_spe$/d

@@ -1,0 +1,1 @@
+s|bist_mode\*/Q}|bist_mode*/QN}|

@@ -1,0 +1,1 @@
+0,/\.\\VDDARRAY! (VDD)/s//.\\VDDARRAY! (VSS)/
