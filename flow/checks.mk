@@ -10,7 +10,7 @@ CHECK_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHE
 CHECK_IR := $(CHECKS_DIR)/ir_func.info $(CHECKS_DIR)/ir_shift.info
 CHECK_TCL_COMMON := flow/measure_load.tcl flow/clocks.tcl $(FLOW_COMMON)
 
-.PHONY: checks check-clocks check-layout check-ir check-cases slack-gap
+.PHONY: checks check-clocks check-layout check-ir check-cases slack-gap ir-maps
 
 # Run one measuring script with its log, by the tool call of tools/tools.mk
 check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
@@ -75,3 +75,9 @@ $(CHECKS_DIR)/endpoints_func_slow.tsv: $(CHECKS_SPEF) flow/measure_endpoints.tcl
 
 slack-gap: $(CHECKS_DIR)/endpoints_func_slow.tsv
 	python3 scripts/slack_gap.py $< $(SIGNOFF_TIMING)
+
+# Drop maps of both rails at both loads, committed in doc/
+# scripts/check_ir.py draws them from the solved rails; this copies them.
+IR_MAPS := $(foreach load,func shift,$(foreach net,VDD VSS,ir_$(load)_$(net).png))
+ir-maps: check-ir
+	cp $(addprefix $(CHECKS_DIR)/,$(IR_MAPS)) doc/

@@ -11,6 +11,7 @@ stage_begin "IR drop, $load load"
 # Supply pads and rails
 set ir(supply_pads) {sg13g2_IOPadVdd sg13g2_IOPadVss}
 set ir(nets) {VDD 1.2 VSS 0.0}
+set ir(top_layer) TopMetal2
 # Shift toggles every flop and net on half the edges of the tester clock
 set ir(shift_activity) 0.5
 
@@ -170,6 +171,25 @@ proc feeding_pad {net x y} {
   return [lindex $best 1]
 }
 
+# Find where a strap meets a shape of its net on the top layer
+proc ring_landing {net strap} {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $::ir(top_layer)} {
+        continue
+      }
+      set x0 [expr {max([$wire xMin], [$strap xMin])}]
+      set x1 [expr {min([$wire xMax], [$strap xMax])}]
+      set y0 [expr {max([$wire yMin], [$strap yMin])}]
+      set y1 [expr {min([$wire yMax], [$strap yMax])}]
+      if {$x0 < $x1 && $y0 < $y1} {
+        return [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+      }
+    }
+  }
+  return ""
+}
+
 # Write the sources of each rail
 # A rail is fed where its straps land on the core supply pads.
 foreach {net volts} $ir(nets) {
@@ -190,6 +210,17 @@ foreach {net volts} $ir(nets) {
         set x [microns [expr {(max([$wire xMin], [$box xMin]) + min([$wire xMax], [$box xMax])) / 2}]]
         set y [microns [expr {(max([$wire yMin], [$box yMin]) + min([$wire yMax], [$box yMax])) / 2}]]
         set size [microns [expr {min([$wire xMax] - [$wire xMin], [$wire yMax] - [$wire yMin])}]]
+
+        # Feed a strap below the top layer where it meets the ring
+        # The solver ties a source to the net's top layer alone, and a TopMetal1 strap
+        # has no such layer over the pad. Its 60 um to the ring are left out.
+        if {[[$wire getTechLayer] getName] ne $ir(top_layer)} {
+          set landing [ring_landing [$block findNet $net] $wire]
+          if {$landing eq ""} {
+            fail "the [[$wire getTechLayer] getName] strap of $net at [$inst getName] meets no $ir(top_layer) shape"
+          }
+          lassign $landing x y
+        }
         puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
         set pad [feeding_pad $net $x $y]
         puts $info [format "source\t%s\t%s\t%.3f\t%.3f\t%.3f" $net $pad $x $y $size]
