@@ -177,9 +177,11 @@ for name, number in METALS.items():
             if density < DENSITY_TARGET:
                 short.append((box, density))
     for box, density in short:
-        drawn = db.Region(top.begin_shapes_rec_overlapping(drawn_index, box))
-        fill = db.Region(top.begin_shapes_rec_overlapping(fill_index, box))
-        nofill = db.Region(top.begin_shapes_rec_overlapping(layout.layer(number, 23), box))
+        # Take the shapes just outside the window too, which the spacing reaches
+        reach = box.enlarged(db.Vector(to_dbu(SPACE_TO_METAL) + 1, to_dbu(SPACE_TO_METAL) + 1))
+        drawn = db.Region(top.begin_shapes_rec_overlapping(drawn_index, reach))
+        fill = db.Region(top.begin_shapes_rec_overlapping(fill_index, reach))
+        nofill = db.Region(top.begin_shapes_rec_overlapping(layout.layer(number, 23), reach))
         free = (db.Region(box) & inside_seal) - nofill - drawn.sized(to_dbu(SPACE_TO_METAL)) \
             - fill.sized(to_dbu(SPACE_TO_FILL))
         for x0, y0 in TOP_UP_ORIGINS:
