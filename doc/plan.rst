@@ -205,6 +205,35 @@ so with a clock insertion of at most 3.5 ns and a clock-to-output of about
 0.5 ns, some 3.4 ns of the 12 ns remain for the wire from the register to the
 pad.
 
+The layout repairs to margins that come from comparing its own timing with the
+sign-off's, endpoint by endpoint, over the sign-off's 200 worst setup endpoints
+of one layout (run r08, ``make slack-gap``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing of the layout
+     - kinder than sign-off by at most
+     - margin
+   * - extracted, one capacitance model for every corner
+     - 0.394 ns
+     -
+   * - extracted, capacitance scaled by 1.12 at the slow and 0.88 at the fast corner as sign-off does
+     - 0.009 ns (setup), 0.012 ns (hold)
+     - 0.03 ns setup and 0.06 ns hold on the routed design
+   * - global routes, the platform's wire values
+     - 1.909 ns
+     -
+   * - global routes, wires estimated from the extraction rules
+     - 0.155 ns
+     - 0.2 ns setup from placement to global routing
+
+The large gaps all come from long nets driven by small cells, whose
+capacitance the platform's wire values halve and whose delay grows most with
+the slow corner's scaling. Hold keeps the 0.039 ns of sign-off's fast corner
+in r08 on top of its 0.012 ns gap. A repair stage on the routed design times it
+as sign-off does and mends what misses these margins before fill.
+
 Floorplan
 ---------
 
@@ -243,6 +272,12 @@ Signals route on Metal1 to Metal5. The core ring and mesh run on TopMetal1
 (vertical) and TopMetal2 (horizontal), the kit's preferred directions, and
 horizontal Metal5 straps over each SRAM cross its vertical Metal4 supply pins.
 
+Every 800 um window needs 25% of each metal. The kit's metal fill lays its
+squares on a fixed grid and leaves about half the room between routed wires
+empty, which left the windows over the store banks and lanes at 22 to 24% of
+Metal2 to Metal5 (run r08). The GDS step then adds squares of 1 um, 0.42 um
+from wires and other fill, on three offset grids in every window under 27%.
+
 Clocking
 --------
 
@@ -260,6 +295,13 @@ requirements. At the slow corner group 3 rises about 24 ns after the pad, and
 its 10 ns pulse ends before the 36 ns strobe. A 14th cell would bring that
 pulse to the 36 ns strobe at the slow corner, so the step was not made longer.
 
+The bus registers take groups 0 (receive) and 3 (transmit) in test mode through
+the bus clock multiplexers and the small trees that the bus clocks need in
+normal operation. The multiplexer's test input taps its group's path from the
+stagger multiplexer to the registers at the point whose arrival, plus the delay
+of the multiplexer and the bus tree, comes nearest the group's mean, so that
+the bus registers keep within the group's skew in shift too.
+
 A chain stays inside its group or passes from a later group to an earlier one,
 whose capture edge comes first. A chain never passes to a later group, because
 a lockup latch clocked by the earlier group reopens before a group two or three
@@ -273,7 +315,12 @@ final netlist, typical corner), most of it in the context macros, which read
 and write on both ports in every cycle. At 1.25 times that load the drop limit
 of 2% per rail, 24 mV at 1.2 V, is 19 mV at the plain load, which is the 1.6%
 that sign-off applies. The grid is fed only at the five VDD and five VSS core
-pads.
+pads. On the west and east sides the grid builder straps each pad's rail to the
+core ring. On the north and south sides the pads' rails run along the ring with
+VSS nearer the core, so both straps stand on the VSS pad: VSS on TopMetal1 from
+its rail under the VDD ring onto the inner ring, VDD on TopMetal2 from its
+TopMetal1 rail over the VSS rail into the outer ring, fed by the VDD pad beside
+it through the pad ring's rail.
 
 Reset
 -----
