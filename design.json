@@ -56,6 +56,7 @@
     "top": "flatiron_vtm_tb",
     "files": [
       "tb/bench_pkg.sv",
+      "tb/delay_cell.sv",
       "tb/rx_source.sv",
       "tb/tx_monitor.sv",
       "tb/ds1_monitor.sv",
@@ -73,7 +74,6 @@
       "+test=bist",
       "+test=tx_stop",
       "+test=resets",
-      "+test=rx_stop",
       "+test=stuffing",
       "+test=random +seed=1",
       "+test=scan"

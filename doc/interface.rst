@@ -143,6 +143,25 @@ follows V3 in the frame order is a stuff byte and carries no payload.
 The transport overhead byte F1 (row 2, column 3) carries configuration packets
 (see `Configuration packets`_).
 
+The bytes cross into the ``clk`` domain through a FIFO of four words, which the
+core side empties as fast as they arrive. If the core side falls behind, for
+instance while ``clk`` is stopped, the FIFO keeps the oldest four bytes and each
+byte that finds it full is lost. A byte enters the FIFO on the ``rx_clk`` edge
+after the one that sampled it, and the FIFO sees a read by the core side on the
+third edge after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core side
+     - bytes lost
+   * - reads the byte sampled on edge s - 1, then nothing until just after edge s + n
+     - those sampled on edges s + 4 to s + n + 1, none for n of 2 or less
+
+A lost byte is missing from the framer's count. F1 is then taken from the 90th
+byte received after C1, whatever its ``rx_spe``, and the VT bytes of the rest of
+the frame shift by the bytes lost, until the next C1 and J1.
+
 Transmit bus
 ------------
 
@@ -339,6 +358,8 @@ V5 count until its own read address reaches the new V5 byte, and counts from
 there on. If a second realignment comes before a reader reaches the first, the
 reader takes only the later one.
 
+The store has two banks. Bank 0 holds VTs 0 to 13 and bank 1 VTs 14 to 27, so
+the generator can meet lanes 0 and 1 on bank 0 and lanes 2 and 3 on bank 1.
 Requests that meet in the store:
 
 .. list-table::
@@ -349,7 +370,7 @@ Requests that meet in the store:
    * - write and read of one word in one cycle
      - the read waits one cycle and returns the new data
    * - generator and destuffers on one bank in one cycle
-     - one read is served a cycle, round robin; no reader is refused for more than 5 cycles
+     - one read is served a cycle, round robin in the order generator, lane 0, lane 1, lane 2, lane 3, starting after the requester served last on that bank and at the generator after reset; no reader is refused for more than 5 cycles
    * - context read of slot c and write-back of slot c - 7
      - different cycles by construction: slot c is written in cycle E7 and read again in E8
 

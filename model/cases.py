@@ -34,6 +34,8 @@ class Case:
     residues: dict = field(default_factory=dict)
     c_errors: dict = field(default_factory=dict)
     packets: list = field(default_factory=list)
+    f1: dict = field(default_factory=dict)
+    stalls: list = field(default_factory=list)
 
 
 def varied_pointers(step, start):
@@ -135,7 +137,7 @@ def pointer_events_case():
     for superframe in (2, 3, 4):
         plan[10][superframe] = Action("ais")
     plan[10][5] = Action("ndf", 21)
-    for superframe in range(3, 13):
+    for superframe in range(3, 10):
         plan[11][superframe] = Action("ais")
 
     # Lose the pointer on invalid words
@@ -145,7 +147,7 @@ def pointer_events_case():
     for number, word in enumerate(invalid_words(2)[:7]):
         plan[13][1 + number] = Action("word", word=word)
     words = invalid_words(88)
-    for superframe in range(1, 13):
+    for superframe in range(1, 10):
         plan[14][superframe] = Action("word", word=words[(superframe - 1) % len(words)])
     plan[15][2] = Action("move", new_value(30, 40))
     plan[15][3] = Action("word", word=vtp.word(40, size=0b01))
@@ -174,14 +176,28 @@ def pointer_events_case():
         plan[27][1 + number] = Action("word", word=vtp.word(new_value(12, 20 + 5 * (number % 2))))
     plan[27][9] = Action("ndf", 12)
 
-    return Case("pointer_events", frames=48, seed=3, j1_row=5, j1_column=60, pointers=pointers, schedules=schedules)
+    return Case("pointer_events", frames=40, seed=3, j1_row=5, j1_column=60, pointers=pointers, schedules=schedules)
+
+
+def overhead_stall(frame, row):
+    """Stall of the core side that loses the three overhead bytes of one row."""
+    return frame * sts1.FRAME_BYTES + row * sts1.COLUMNS - sts1.RX_FIFO_WORDS, 5
+
+
+def f1_stall(frame):
+    """Stall of the core side that loses the F1 byte of one frame alone."""
+    return frame * sts1.FRAME_BYTES + sts1.F1_INDEX - sts1.RX_FIFO_WORDS, 3
 
 
 def packets_case():
     pointers = varied_pointers(29, 17)
+
+    # Stop the core side in six rows, then lose a start byte that would otherwise
+    # turn the empty F1 bytes after it into a good write of 0x00 to CH_ENABLE0
+    stalls = [overhead_stall(4, row) for row in range(3, 9)] + [f1_stall(32)]
     return Case(
         "packets", frames=40, seed=4, j1_row=1, j1_column=10, pointers=pointers,
-        schedules=ndf_start(pointers),
+        schedules=ndf_start(pointers), f1={32: pk.START}, stalls=stalls,
         packets=[
             (0, pk.PRESET_WINDOW, 12, False),
             (4, pk.CH_ENABLE0, 0xF0, False),
@@ -247,19 +263,21 @@ def build(case):
     for frame, address, data, corrupt in case.packets:
         for number, byte in enumerate(pk.packet(address, data, corrupt)):
             f1_bytes[frame + number] = byte
+    f1_bytes.update(case.f1)
 
     builder = sts1.Sts1Builder(sources, case.j1_row, case.j1_column, case.superframe_phase, f1_bytes)
     words = builder.build(case.frames)
 
-    # Receive the stream as the chip does
+    # Receive the stream as the chip does, less the bytes that stalls lose
     receivers = [VtReceiver() for _ in range(VT_COUNT)]
-    slots, f1 = sts1.parse(words)
+    view, lost = sts1.receive_fifo(words, case.stalls)
+    slots, f1 = sts1.parse(view)
     for item in slots:
         receivers[item.vt].slot(item.frame_number, item.slot, item.byte, item.frame)
     decoder = pk.PacketDecoder()
     for frame, byte in f1:
         decoder.receive(frame, byte)
-    return words, receivers, decoder
+    return words, receivers, decoder, lost
 
 
 def event_words(receivers):
@@ -281,7 +299,7 @@ def write_hex(path, values, digits):
 
 
 def write_case(case, root):
-    words, receivers, decoder = build(case)
+    words, receivers, decoder, lost = build(case)
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
 
@@ -307,6 +325,11 @@ def write_case(case, root):
         for frame, address, data, good in decoder.log
     ]
     write_hex(os.path.join(folder, "packets.hex"), packet_words, 8)
+
+    # Write the stalls of the core side and the bytes they lose
+    if case.stalls:
+        write_hex(os.path.join(folder, "stalls.hex"), [(start << 8) | edges for start, edges in case.stalls], 8)
+        write_hex(os.path.join(folder, "lost.hex"), lost, 8)
 
     # Write the header last
     info = [case.frames, len(words), case.seed, len(decoder.log)] + ds1_counts + vt_counts

@@ -89,6 +89,47 @@ class Reader:
         return byte, position
 
 
+class BankArbiter:
+    """Read arbiter of one store bank.
+
+    Requesters are numbered 0 for the generator and 1 to 4 for lanes 0 to 3.
+    """
+
+    REQUESTERS = 5
+
+    def __init__(self):
+        self.last = self.REQUESTERS - 1
+
+    def choice(self, requests):
+        # Take the first requester after the one served last, else the first of all
+        waiting = sorted(requests)
+        later = [number for number in waiting if number > self.last]
+        if later:
+            return later[0]
+        return waiting[0] if waiting else None
+
+    def serve(self, requests, written=()):
+        """Requester served in this cycle, or None.
+
+        A choice whose word is being written keeps its turn and is served next cycle.
+        """
+        chosen = self.choice(requests)
+        if chosen is None or chosen in written:
+            return None
+        self.last = chosen
+        return chosen
+
+    def order(self, requests):
+        """Order in which requests that meet in one cycle are served."""
+        waiting = set(requests)
+        served = []
+        while waiting:
+            chosen = self.serve(waiting)
+            waiting.discard(chosen)
+            served.append(chosen)
+        return served
+
+
 class VtReceiver:
     """Pointer interpreter and store writer of one VT."""
 

@@ -16,6 +16,9 @@ C1_INDEX = 2
 F1_INDEX = COLUMNS + 2
 RX_BYTE_CYCLES_NUMERATOR = 1250
 RX_BYTE_CYCLES_DENOMINATOR = 81
+RX_FIFO_WORDS = 4
+# A read in the cycle after edge j frees its word for the writer on edge j + 3
+READ_SEEN_EDGES = 3
 
 A1 = 0xF6
 A2 = 0x28
@@ -282,9 +285,11 @@ def parse(words):
             frame += 1
             c1_index = index
             continue
+
+        # Take F1 by its count from C1, which a lost byte moves onto the next one
+        if frame >= 0 and index == c1_index + F1_INDEX - C1_INDEX:
+            f1.append((frame, byte))
         if not spe:
-            if frame >= 0 and index == c1_index + F1_INDEX - C1_INDEX:
-                f1.append((frame, byte))
             continue
 
         # Start an SPE at J1
@@ -311,6 +316,41 @@ def parse(words):
         vt, column_group = owner
         slots.append(Slot(index, frame, vt, frame_number, row * 3 + column_group, byte))
     return slots, f1
+
+
+def receive_fifo(words, stalls=()):
+    """Words that the core takes from the receive FIFO, and the indexes of those lost.
+
+    Word k is sampled on rx_clk edge k and reaches the FIFO on edge k + 1. The
+    core reads each word in the cycle it arrives, except in a stall (s, n): it
+    reads the word that arrived on edge s, then nothing until edge s + n, and
+    then all it holds.
+    """
+    stalled = set()
+    for start, edges in stalls:
+        stalled.update(range(start + 1, start + edges))
+    reads = [0] * (len(words) + 1)
+    kept = []
+    lost = []
+    written = 0
+    read = 0
+    seen = 0
+    for edge in range(1, len(words) + 1):
+        # Count the reads that the writer has seen by now
+        if edge >= READ_SEEN_EDGES:
+            seen += reads[edge - READ_SEEN_EDGES]
+
+        # Write the word, or lose it to a full FIFO
+        if written - seen < RX_FIFO_WORDS:
+            kept.append(words[edge - 1])
+            written += 1
+        else:
+            lost.append(edge - 1)
+
+        if edge not in stalled:
+            reads[edge] = written - read
+            read = written
+    return kept, lost
 
 
 def vt_slot_index(vt, slot, spe_index, j1_offset):

@@ -8,6 +8,7 @@ import pytest
 from model import cases
 from model import packets as pk
 from model import pointer as vtp
+from model import sts1
 from model.vt_mapping import Destuffer
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -81,7 +82,7 @@ def events_of(receiver):
 
 
 def test_normal_case(built):
-    _, receivers, decoder = built["normal"]
+    _, receivers, decoder, _ = built["normal"]
     for receiver in receivers:
         assert receiver.state == vtp.NORM
         assert set(events_of(receiver)) == {vtp.CANDIDATE, vtp.NEW_POINTER_THREE, vtp.STEADY}
@@ -89,7 +90,7 @@ def test_normal_case(built):
 
 
 def test_workload_case(built):
-    _, receivers, _ = built["workload"]
+    _, receivers, _, _ = built["workload"]
     for receiver in receivers:
         kinds = events_of(receiver)
         assert kinds[0] == vtp.NEW_POINTER_NDF
@@ -101,7 +102,7 @@ def test_workload_case(built):
 
 
 def test_pointer_events_case(built):
-    _, receivers, _ = built["pointer_events"]
+    _, receivers, _, _ = built["pointer_events"]
     seen = set()
     for receiver in receivers:
         seen.update(events_of(receiver))
@@ -112,8 +113,14 @@ def test_pointer_events_case(built):
 
 
 def test_packets_case(built):
-    _, _, decoder = built["packets"]
+    words, _, decoder, lost = built["packets"]
     assert (decoder.accepted, decoder.rejected) == (8, 1)
+
+    # Lose overhead bytes only, the start byte in F1 of frame 32 among them
+    assert len(lost) == 6 * 3 + 1
+    assert all(words[index] >> 8 & 1 == 0 for index in lost)
+    assert 32 * sts1.FRAME_BYTES + sts1.F1_INDEX in lost
+    assert all(not 32 <= frame <= 35 for frame, _, _, _ in decoder.log)
 
     # Replay the writes to see the window clamp
     replay = pk.Registers()
@@ -132,7 +139,7 @@ def test_packets_case(built):
 
 
 def test_stuffing_case(built):
-    _, receivers, _ = built["stuffing"]
+    _, receivers, _, _ = built["stuffing"]
     for receiver in receivers:
         destuffer = Destuffer()
         counts = []

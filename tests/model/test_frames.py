@@ -78,6 +78,43 @@ def test_parse_finds_every_vt_byte(stream):
         assert all(b == ((a[0] + (a[1] == 26)) % 4, (a[1] + 1) % 27) for a, b in zip(positions, positions[1:]))
 
 
+def test_receive_fifo_keeps_every_byte_while_the_core_reads(stream):
+    words, _ = stream
+    kept, lost = sts1.receive_fifo(words)
+    assert kept == words and lost == []
+
+
+@pytest.mark.parametrize("edges", range(1, 9))
+def test_receive_fifo_loses_the_bytes_that_find_it_full(edges):
+    words = list(range(400))
+    start = 150
+    kept, lost = sts1.receive_fifo(words, [(start, edges)])
+
+    # Four words wait, and a read frees its place three edges later
+    assert lost == list(range(start + 4, start + edges + 2))
+    assert kept == [word for word in words if word not in lost]
+    print(f"stall of {edges} edges: {len(lost)} bytes lost")
+
+
+def test_lost_bytes_move_f1_to_a_later_byte(stream):
+    words, _ = stream
+    frame = 3
+    f1 = frame * 810 + sts1.F1_INDEX
+
+    # Lose F1 alone, so the byte after it is taken in its place
+    kept, lost = sts1.receive_fifo(words, [(f1 - 4, 3)])
+    assert lost == [f1]
+    _, taken = sts1.parse(kept)
+    assert dict(taken)[frame] == words[f1 + 1] & 0xFF
+    assert dict(sts1.parse(words)[1])[frame] == 0x7E
+
+    # Lose the other overhead bytes of a row, which leaves the VT bytes alone
+    row = frame * 810 + 5 * 90
+    kept, lost = sts1.receive_fifo(words, [(row - 4, 5)])
+    assert lost == [row, row + 1, row + 2]
+    assert receive(kept)[0][7].written == receive(words)[0][7].written
+
+
 def test_received_bits_are_the_sent_bits(stream):
     words, sources = stream
     receivers, _ = receive(words)

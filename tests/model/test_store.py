@@ -1,7 +1,9 @@
 """Elastic store tests"""
 
+import pytest
+
 from model import pointer as vtp
-from model.store import CENTRE, REGION_BYTES, Reader, Region, VtReceiver
+from model.store import CENTRE, REGION_BYTES, BankArbiter, Reader, Region, VtReceiver
 
 
 def write_stream(region, count, start_phase=0, realign_at=None):
@@ -161,3 +163,38 @@ def test_receiver_enters_its_readers_on_norm_only():
     feed(receiver, slots_of_superframe(vtp.new_data_word(40), range(104)))
     assert reader.waiting and reader.read == written
     print(f"entries seen at 300 and {written} bytes")
+
+
+def test_arbiter_serves_the_generator_first_after_reset():
+    assert BankArbiter().order({0, 1, 2}) == [0, 1, 2]
+
+
+@pytest.mark.parametrize("last, expected", [(0, [1, 2, 0]), (1, [2, 0, 1]), (2, [0, 1, 2])])
+def test_three_requests_on_one_bank_follow_the_last_served(last, expected):
+    arbiter = BankArbiter()
+    arbiter.serve({last})
+    assert arbiter.order({0, 1, 2}) == expected
+
+
+def test_a_request_whose_word_is_written_keeps_its_turn():
+    arbiter = BankArbiter()
+    arbiter.serve({1})
+    assert arbiter.serve({1, 2}, written={2}) is None
+    assert arbiter.serve({1, 2}) == 2
+    assert arbiter.serve({1}) == 1
+
+
+def test_no_requester_waits_more_than_five_cycles():
+    arbiter = BankArbiter()
+    waited = [0] * BankArbiter.REQUESTERS
+    granted = None
+    longest = 0
+    for cycle in range(200):
+        # A requester served last cycle still shows its request and sits out this round
+        requests = {number for number in range(BankArbiter.REQUESTERS) if number != granted}
+        granted = arbiter.serve(requests)
+        for number in requests:
+            waited[number] = 0 if number == granted else waited[number] + 1
+            longest = max(longest, waited[number])
+    assert longest <= 5
+    print(f"longest wait {longest} cycles")
