@@ -1,0 +1,757 @@
+Integration
+===========
+
+flatiron-vtm is a square die of 2,710 um a side in IHP SG13G2. A ring of 97
+pads surrounds a core of 1,968 um square, which holds the logic and ten SRAMs.
+Every pad cell is 80 um along its side and 180 um deep, and a 70 um square bond
+pad stands outside it, because the kit's pad cells have no bond opening of their
+own. The outer 70 um of the die are left for the seal ring. The four corners hold
+``sg13g2_Corner`` cells, and I/O fillers close the gaps between the pads.
+
+You find the behaviour at the pins, the buses and the registers in the
+Interface document.
+
+Pinout
+------
+
+The tables list the pads of each side in order, as the layout places them, and
+the centre of each bond pad along its side. Coordinates are in um from the
+lower-left (south-west) corner of the die, seen from above. The bond pads of the
+west side are centred at x = 105, those of the north side at y = 2,605, those of
+the east side at x = 2,605 and those of the south side at y = 105. The pads stand
+86.2 um apart on the west, north and south sides and 82.8 um apart on the east
+side. All positions are those of the routed layout of run r08.
+
+Each pad instance is named ``u_pad_`` followed by the pin name, with a bus index
+after an underscore (``u_pad_ds1_clk_27``). The supply pads are named by net and
+side (``u_pad_vdd_west0``).
+
+.. list-table:: West side, north to south
+   :header-rows: 1
+   :widths: 8 30 30 20
+
+   * - order
+     - pin
+     - pad cell
+     - y (um)
+   * - 1
+     - ``ds1_data[0]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,347
+   * - 2
+     - ``ds1_clk[0]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,261
+   * - 3
+     - ``clk``
+     - ``sg13g2_IOPadIn``
+     - 2,174
+   * - 4
+     - ``rst_n``
+     - ``sg13g2_IOPadIn``
+     - 2,088
+   * - 5
+     - ``test_mode``
+     - ``sg13g2_IOPadIn``
+     - 2,002
+   * - 6
+     - VDD (``vdd_west0``)
+     - ``sg13g2_IOPadVdd``
+     - 1,916
+   * - 7
+     - VSS (``vss_west0``)
+     - ``sg13g2_IOPadVss``
+     - 1,829
+   * - 8
+     - ``scan_en``
+     - ``sg13g2_IOPadIn``
+     - 1,743
+   * - 9
+     - ``bist_en``
+     - ``sg13g2_IOPadIn``
+     - 1,657
+   * - 10
+     - ``rx_clk``
+     - ``sg13g2_IOPadIn``
+     - 1,571
+   * - 11
+     - ``rx_data[7]``
+     - ``sg13g2_IOPadIn``
+     - 1,484
+   * - 12
+     - ``rx_data[6]``
+     - ``sg13g2_IOPadIn``
+     - 1,398
+   * - 13
+     - ``rx_data[5]``
+     - ``sg13g2_IOPadIn``
+     - 1,312
+   * - 14
+     - ``rx_data[4]``
+     - ``sg13g2_IOPadIn``
+     - 1,226
+   * - 15
+     - ``rx_data[3]``
+     - ``sg13g2_IOPadIn``
+     - 1,139
+   * - 16
+     - ``rx_data[2]``
+     - ``sg13g2_IOPadIn``
+     - 1,053
+   * - 17
+     - ``rx_data[1]``
+     - ``sg13g2_IOPadIn``
+     - 967
+   * - 18
+     - ``rx_data[0]``
+     - ``sg13g2_IOPadIn``
+     - 881
+   * - 19
+     - VDD (``vdd_west1``)
+     - ``sg13g2_IOPadVdd``
+     - 794
+   * - 20
+     - VSS (``vss_west1``)
+     - ``sg13g2_IOPadVss``
+     - 708
+   * - 21
+     - ``rx_spe``
+     - ``sg13g2_IOPadIn``
+     - 622
+   * - 22
+     - ``rx_c1j1v1``
+     - ``sg13g2_IOPadIn``
+     - 536
+   * - 23
+     - ``ds1_data[27]``
+     - ``sg13g2_IOPadOut30mA``
+     - 449
+   * - 24
+     - ``ds1_clk[27]``
+     - ``sg13g2_IOPadOut30mA``
+     - 363
+
+.. list-table:: North side, west to east
+   :header-rows: 1
+   :widths: 8 30 30 20
+
+   * - order
+     - pin
+     - pad cell
+     - x (um)
+   * - 1
+     - ``ds1_data[1]``
+     - ``sg13g2_IOPadOut30mA``
+     - 363
+   * - 2
+     - ``ds1_clk[1]``
+     - ``sg13g2_IOPadOut30mA``
+     - 449
+   * - 3
+     - ``ds1_data[2]``
+     - ``sg13g2_IOPadOut30mA``
+     - 536
+   * - 4
+     - ``ds1_clk[2]``
+     - ``sg13g2_IOPadOut30mA``
+     - 622
+   * - 5
+     - ``ds1_data[3]``
+     - ``sg13g2_IOPadOut30mA``
+     - 708
+   * - 6
+     - ``ds1_clk[3]``
+     - ``sg13g2_IOPadOut30mA``
+     - 794
+   * - 7
+     - ``ds1_data[4]``
+     - ``sg13g2_IOPadOut30mA``
+     - 881
+   * - 8
+     - ``ds1_clk[4]``
+     - ``sg13g2_IOPadOut30mA``
+     - 967
+   * - 9
+     - ``ds1_data[5]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,053
+   * - 10
+     - ``ds1_clk[5]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,139
+   * - 11
+     - VDD (``vdd_north0``)
+     - ``sg13g2_IOPadVdd``
+     - 1,226
+   * - 12
+     - VSS (``vss_north0``)
+     - ``sg13g2_IOPadVss``
+     - 1,312
+   * - 13
+     - ``ds1_data[6]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,398
+   * - 14
+     - ``ds1_clk[6]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,484
+   * - 15
+     - ``ds1_data[7]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,571
+   * - 16
+     - ``ds1_clk[7]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,657
+   * - 17
+     - ``ds1_data[8]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,743
+   * - 18
+     - ``ds1_clk[8]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,829
+   * - 19
+     - ``ds1_data[9]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,916
+   * - 20
+     - ``ds1_clk[9]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,002
+   * - 21
+     - ``ds1_data[10]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,088
+   * - 22
+     - ``ds1_clk[10]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,174
+   * - 23
+     - IOVDD (``iovdd_north``)
+     - ``sg13g2_IOPadIOVdd``
+     - 2,261
+   * - 24
+     - IOVSS (``iovss_north``)
+     - ``sg13g2_IOPadIOVss``
+     - 2,347
+
+.. list-table:: East side, north to south
+   :header-rows: 1
+   :widths: 8 30 30 20
+
+   * - order
+     - pin
+     - pad cell
+     - y (um)
+   * - 1
+     - ``ds1_data[11]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,349
+   * - 2
+     - ``ds1_clk[11]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,266
+   * - 3
+     - ``ds1_data[12]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,183
+   * - 4
+     - ``ds1_clk[12]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,100
+   * - 5
+     - ``ds1_data[13]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,017
+   * - 6
+     - ``ds1_clk[13]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,935
+   * - 7
+     - ``tx_clk``
+     - ``sg13g2_IOPadIn``
+     - 1,852
+   * - 8
+     - ``tx_data[7]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,769
+   * - 9
+     - ``tx_data[6]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,686
+   * - 10
+     - ``tx_data[5]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,603
+   * - 11
+     - ``tx_data[4]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,521
+   * - 12
+     - VDD (``vdd_east0``)
+     - ``sg13g2_IOPadVdd``
+     - 1,438
+   * - 13
+     - VSS (``vss_east0``)
+     - ``sg13g2_IOPadVss``
+     - 1,355
+   * - 14
+     - ``tx_data[3]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,272
+   * - 15
+     - ``tx_data[2]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,189
+   * - 16
+     - ``tx_data[1]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,107
+   * - 17
+     - ``tx_data[0]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,024
+   * - 18
+     - ``tx_spe``
+     - ``sg13g2_IOPadOut30mA``
+     - 941
+   * - 19
+     - ``tx_c1j1v1``
+     - ``sg13g2_IOPadOut30mA``
+     - 858
+   * - 20
+     - ``ds1_data[14]``
+     - ``sg13g2_IOPadOut30mA``
+     - 775
+   * - 21
+     - ``ds1_clk[14]``
+     - ``sg13g2_IOPadOut30mA``
+     - 693
+   * - 22
+     - ``ds1_data[15]``
+     - ``sg13g2_IOPadOut30mA``
+     - 610
+   * - 23
+     - ``ds1_clk[15]``
+     - ``sg13g2_IOPadOut30mA``
+     - 527
+   * - 24
+     - ``ds1_data[16]``
+     - ``sg13g2_IOPadOut30mA``
+     - 444
+   * - 25
+     - ``ds1_clk[16]``
+     - ``sg13g2_IOPadOut30mA``
+     - 361
+
+.. list-table:: South side, east to west
+   :header-rows: 1
+   :widths: 8 30 30 20
+
+   * - order
+     - pin
+     - pad cell
+     - x (um)
+   * - 1
+     - ``ds1_data[17]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,347
+   * - 2
+     - ``ds1_clk[17]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,261
+   * - 3
+     - ``ds1_data[18]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,174
+   * - 4
+     - ``ds1_clk[18]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,088
+   * - 5
+     - ``ds1_data[19]``
+     - ``sg13g2_IOPadOut30mA``
+     - 2,002
+   * - 6
+     - ``ds1_clk[19]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,916
+   * - 7
+     - ``ds1_data[20]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,829
+   * - 8
+     - ``ds1_clk[20]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,743
+   * - 9
+     - ``ds1_data[21]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,657
+   * - 10
+     - ``ds1_clk[21]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,571
+   * - 11
+     - VDD (``vdd_south0``)
+     - ``sg13g2_IOPadVdd``
+     - 1,484
+   * - 12
+     - VSS (``vss_south0``)
+     - ``sg13g2_IOPadVss``
+     - 1,398
+   * - 13
+     - ``ds1_data[22]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,312
+   * - 14
+     - ``ds1_clk[22]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,226
+   * - 15
+     - ``ds1_data[23]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,139
+   * - 16
+     - ``ds1_clk[23]``
+     - ``sg13g2_IOPadOut30mA``
+     - 1,053
+   * - 17
+     - ``ds1_data[24]``
+     - ``sg13g2_IOPadOut30mA``
+     - 967
+   * - 18
+     - ``ds1_clk[24]``
+     - ``sg13g2_IOPadOut30mA``
+     - 881
+   * - 19
+     - ``ds1_data[25]``
+     - ``sg13g2_IOPadOut30mA``
+     - 794
+   * - 20
+     - ``ds1_clk[25]``
+     - ``sg13g2_IOPadOut30mA``
+     - 708
+   * - 21
+     - ``ds1_data[26]``
+     - ``sg13g2_IOPadOut30mA``
+     - 622
+   * - 22
+     - ``ds1_clk[26]``
+     - ``sg13g2_IOPadOut30mA``
+     - 536
+   * - 23
+     - IOVDD (``iovdd_south``)
+     - ``sg13g2_IOPadIOVdd``
+     - 449
+   * - 24
+     - IOVSS (``iovss_south``)
+     - ``sg13g2_IOPadIOVss``
+     - 363
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pad cell
+     - voltage
+     - pads
+     - sides
+   * - VDD
+     - ``sg13g2_IOPadVdd``
+     - 1.2 V, core
+     - 5
+     - two on the west, one on each other side
+   * - VSS
+     - ``sg13g2_IOPadVss``
+     - 0 V, core
+     - 5
+     - two on the west, one on each other side
+   * - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+     - 3.3 V, pads
+     - 2
+     - north and south
+   * - IOVSS
+     - ``sg13g2_IOPadIOVss``
+     - 0 V, pads
+     - 2
+     - north and south
+
+Sign-off covers the core supply from 1.08 V to 1.32 V and the pad supply from
+3.0 V to 3.6 V. All five VDD pads and all five VSS pads feed the core ring, from
+which a mesh on TopMetal1 and TopMetal2 carries the supply into the core. The
+pad supply reaches every pad cell through the rails of the pad ring. The sign-off
+of run r08 estimated 118.3 mW under the chip bench's workload, 49.1 mW of it in
+the SRAMs and 21.6 mW in the clock network.
+
+Board load and drive
+--------------------
+
+All 17 inputs use ``sg13g2_IOPadIn``, which loads your driver with 0.22 pF at the
+pad and takes a transition of at most 3.5 ns. Sign-off assumes that each input is
+driven as by a ``sg13g2_buf_8``.
+
+All 66 outputs use ``sg13g2_IOPadOut30mA``, which drives 30 mA. The chip is timed
+with a board load of 10 pF on every output. That load is above the pad's Liberty
+``max_capacitance`` (2.6 pF at the slow corner, 9.7 pF at the fast one) but
+inside its characterized tables, which run to 30 pF, and sign-off holds the pads
+to those tables. At 10 pF, with a transition of 0.33 ns on the pad cell's input
+from the core, the kit's tables give the following delays to the pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - delay, rise / fall
+     - transition, rise / fall
+   * - slow, 1.08 V and 3.0 V, 125 C
+     - 4.21 / 3.92 ns
+     - 2.44 / 2.54 ns
+   * - typical, 1.2 V and 3.3 V, 25 C
+     - 2.64 / 2.22 ns
+     - 1.62 / 1.67 ns
+   * - fast, 1.32 V and 3.6 V, -40 C
+     - 1.92 / 1.48 ns
+     - 1.18 / 1.22 ns
+
+The bus and DS1 pins are timed at the pads against the clock pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pins
+     - timing at the pads
+   * - ``rx_data[7:0]``, ``rx_spe``, ``rx_c1j1v1``
+     - sampled on the rising edge of ``rx_clk``. Your source may change them from 2 ns to 70 ns after each rising edge.
+   * - ``tx_data[7:0]``, ``tx_spe``, ``tx_c1j1v1``
+     - change after the rising edge of ``tx_clk`` and are valid 12 ns after it.
+   * - ``ds1_data[27:0]``, ``ds1_clk[27:0]``
+     - change within 12 ns of the rising edge of ``clk``, both pins of a pair within 2 ns of each other. The largest pair skew in run r08 was 1.188 ns (slow corner, channel 24). Your line unit samples ``ds1_data`` on the falling edge of ``ds1_clk``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - clock
+     - frequency
+     - notes
+   * - ``clk``
+     - 100 MHz
+     - in normal operation and BIST. In scan the tester pulses it (see `Scan test`_). The insertion delay from the pad to the registers was 2.380 ns at the slow corner in run r08.
+   * - ``rx_clk``
+     - 6.48 MHz
+     - the receive bus clock, unrelated to ``clk``. When it stops, every VT goes to LOP after four frame times, and the chip recovers when it runs again.
+   * - ``tx_clk``
+     - 6.48 MHz
+     - the transmit bus clock, unrelated to the other two. It may differ from the receive rate by up to 0.24%, which the pointer generator follows with justifications. When it stops, the chip sends new pointers after it runs again.
+
+In test mode the bus registers take the core's clock groups, and ``rx_clk`` and
+``tx_clk`` are not used.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. To reset the chip:
+
+1. Hold ``test_mode``, ``scan_en`` and ``bist_en`` at 0.
+2. Drive ``rst_n`` low for at least 1 us while ``clk``, ``rx_clk`` and ``tx_clk``
+   run. This covers four periods of each bus clock, which the bus FIFOs need on
+   both sides.
+3. Release ``rst_n``. Each clock domain leaves reset two of its own rising edges
+   later.
+
+A domain whose clock is stopped stays in reset until its clock runs. The
+receive side then delivers no bytes to the core, and the transmit side holds its
+pins at 0. Every register takes its reset value. The SRAMs keep whatever they
+held, and the chip does not use it before it writes them anew. In test mode the
+reset synchronizers are bypassed, so ``rst_n`` resets and releases every
+register at once.
+
+Modes
+-----
+
+Three pins select the mode. Any other combination is not supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - ``rst_n``
+     - ``clk``
+     - transmit pins
+   * - normal operation
+     - 0
+     - 0
+     - 0
+     - high after the reset
+     - 100 MHz
+     - transmit bus
+   * - scan shift
+     - 1
+     - 1
+     - 0
+     - held high
+     - tester pulses
+     - chain outputs on ``tx_data``
+   * - scan capture
+     - 1
+     - 0
+     - 0
+     - held high
+     - tester pulses
+     - chain outputs on ``tx_data``
+   * - memory BIST
+     - 0
+     - 0
+     - 1
+     - high after the reset
+     - 100 MHz
+     - BIST status
+
+``test_mode`` is static. Set it before you start the tester clock and clear it
+only after the last capture. ``scan_en`` changes at the tester's input time.
+``bist_en`` is asynchronous, and the chip synchronizes it.
+
+Scan test
+---------
+
+The tester drives ``clk`` with one pulse in each period, and every other input
+changes at one time in the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time in the 40 ns period
+   * - ``clk`` rises
+     - 0 ns
+   * - ``clk`` falls
+     - 10 ns
+   * - inputs change, ``scan_en`` among them
+     - 30 ns
+   * - outputs strobed
+     - 36 ns
+
+Chain k shifts in from ``rx_data[k]`` and out on ``tx_data[k]``. The table gives
+the chains of run r08. Each holds 1,010 flops, 8,080 in all, and the layout
+writes the order of every chain's flops into ``build/flow/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - flops
+     - clock groups from scan in to scan out
+   * - 0
+     - ``rx_data[0]``
+     - ``tx_data[0]``
+     - 1,010
+     - 0
+   * - 1
+     - ``rx_data[1]``
+     - ``tx_data[1]``
+     - 1,010
+     - 1 (627 flops), then 0 (383)
+   * - 2
+     - ``rx_data[2]``
+     - ``tx_data[2]``
+     - 1,010
+     - 1
+   * - 3
+     - ``rx_data[3]``
+     - ``tx_data[3]``
+     - 1,010
+     - 2 (30 flops), then 1 (980)
+   * - 4
+     - ``rx_data[4]``
+     - ``tx_data[4]``
+     - 1,010
+     - 2
+   * - 5
+     - ``rx_data[5]``
+     - ``tx_data[5]``
+     - 1,010
+     - 2
+   * - 6
+     - ``rx_data[6]``
+     - ``tx_data[6]``
+     - 1,010
+     - 3 (613 flops), then 2 (397)
+   * - 7
+     - ``rx_data[7]``
+     - ``tx_data[7]``
+     - 1,010
+     - 3
+
+In shift, clock group g takes ``clk`` g delay steps late, so that the chains can
+pass from a later group to an earlier one without lockup latches. One step is
+about 3.15 ns at the fast corner and 7.3 ns at the slow corner (Design plan,
+section Clocking), and the closest edges of two groups were 2.186 ns apart in
+run r08 (fast corner, groups 2 and 3). Group 3 rises about 24 ns after the pad at
+the slow corner, so its pulse ends before the strobe. In capture every group
+takes ``clk`` directly.
+
+To run a scan test:
+
+1. Set ``test_mode`` to 1, with ``rst_n`` high and ``bist_en`` at 0.
+2. Start the tester clock and set ``scan_en`` to 1.
+3. Shift for 1,010 periods to load all eight chains, while the previous pattern's
+   response comes out on ``tx_data[7:0]``.
+4. Set ``scan_en`` to 0 for the capture period, then to 1 for the next shift.
+5. After the last unload, stop the tester clock, clear ``test_mode`` and reset
+   the chip before normal operation.
+
+``tx_spe``, ``tx_c1j1v1`` and the DS1 pins are not chain outputs, but their
+registers sit in the chains, so they move during shift. Mask them unless your
+patterns predict them.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all ten SRAMs at once, with data backgrounds of all zeros
+and all ones. To run it:
+
+1. Reset the chip, with ``clk`` at 100 MHz.
+2. Raise ``bist_en``. The chip stops its lanes and the store, idles every SRAM
+   port around the change of mode and starts the test.
+3. Read the status on the transmit pins while ``bist_en`` is high:
+   ``tx_spe`` is busy, ``tx_data[0]`` done, ``tx_data[1]`` fail and
+   ``tx_data[5:2]`` the number of the first failing SRAM (Interface, section
+   Memory BIST). ``tx_data[7:6]`` and ``tx_c1j1v1`` stay at 0. The status is
+   registered on ``clk``, so strobe it against ``clk``.
+4. Wait for done, at most 12,000 ``clk`` cycles (120 us) after ``bist_en`` rises.
+   In the chip bench's run ``bist`` of the r08 sign-off, done came 10,255 cycles
+   after ``bist_en`` rose.
+5. Read fail and the SRAM number, lower ``bist_en`` and reset the chip.
+
+BIST overwrites the contexts and the store, so normal operation after it must
+start with a reset.
+
+Process monitor keep-out
+------------------------
+
+A square of 200 um at the south-west corner of the core is reserved for the
+process monitor, which is probed at wafer test. It spans x = 371.04 to 571.04
+and y = 366.66 to 566.66 in die coordinates. The layout places no cell and no
+row there and draws no wire on any layer from Metal1 to TopMetal2, and lane 3's
+SRAMs stand east of it. Keep anything you add to the die out of that square
+too.
+
+Open items
+----------
+
+The open items of the current release stand in this section.
