@@ -89,3 +89,57 @@ both in ns; area is the standard-cell area without fill.
      - 0 router; density 10 windows
      - 924,401
      - ``r08_third_pass.rst``
+   * - r09
+     - clean-checkout make signoff of r08's design, OPEN
+     - -0.016
+     - -0.016
+     - +0.039
+     - 2 edges by 1 track
+     - 0 router; density 10 windows
+     - 924,401
+     - ``r09_clean_checkout.rst``
+   * - r10
+     - supply straps on all ten pads; whole sign-off in the working build, FAIL (since fixed: fill spacing, netlist bench, stale rows)
+     - +0.909
+     - 0
+     - +0.083
+     -
+     - 0 router; 138 fill spacing, fixed in r13
+     - 917,796
+     - ``r10_supply_feed.rst``
+   * - r11
+     - setup: flow timing against sign-off, margins and ECO stage (r10 layout)
+     - +0.909
+     - 0
+     - +0.083
+     -
+     -
+     - 917,796
+     - ``r11_setup.rst``
+   * - r12
+     - skew within the shift groups (r10 layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r12_shift_skew.rst``
+   * - r13
+     - metal fill top-up, DRC only (r10 layout)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r13_density.rst``
+   * - r14
+     - bench mutants, second pass: 24 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r14_mutants.rst``
