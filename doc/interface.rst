@@ -355,8 +355,13 @@ bytes behind its write address are stale, so each reader instead sets its read
 address to the write address and waits until the fill reaches 144 bytes. The
 generator sends VT AIS and the destuffer sends ones meanwhile. On a realignment each reader keeps its old 104-byte
 V5 count until its own read address reaches the new V5 byte, and counts from
-there on. If a second realignment comes before a reader reaches the first, the
-reader takes only the later one.
+there on. A realignment reaches the readers when its V5 byte is written, not
+with the pointer word that carries it. If a second realignment reaches a reader
+before the reader reaches the first V5, the reader takes only the later one. A
+reader with a fill of f bytes therefore takes both V5 bytes of two new pointers
+when the second V5 is written more than f bytes after the first. At the centre
+fill this holds for new pointers in consecutive superframes whose second offset
+exceeds the first by more than 40.
 
 The store has two banks. Bank 0 holds VTs 0 to 13 and bank 1 VTs 14 to 27, so
 the generator can meet lanes 0 and 1 on bank 0 and lanes 2 and 3 on bank 1.

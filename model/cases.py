@@ -121,6 +121,10 @@ def pointer_events_case():
     plan[2][3] = Action(error=0x1000)
     plan[3][5] = Action("ndf", 0)
 
+    # Take two new pointers in a row, the second V5 more than 144 bytes after the first
+    plan[2][6] = Action("ndf", 5)
+    plan[2][7] = Action("ndf", 100)
+
     # Take new pointers seen three times
     plan[4][3] = Action("move", new_value(20, 70))
     plan[5][3] = Action("move", new_value(33, 80))

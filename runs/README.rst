@@ -143,3 +143,21 @@ both in ns; area is the standard-cell area without fill.
      -
      -
      - ``r14_mutants.rst``
+   * - r15
+     - ``make``, ``make views`` and ``make signoff`` from a clean checkout of 212d674, OPEN on mutants only
+     - +0.909
+     - 0
+     - +0.083
+     - 3 edges over the adjusted capacity, with free tracks
+     - 0
+     - 917,796
+     - ``r15_clean_checkout.rst``
+   * - r16
+     - bench mutants, third pass: 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r16_mutants.rst``

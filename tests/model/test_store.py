@@ -64,6 +64,36 @@ def test_second_realignment_replaces_the_first():
     assert positions[first] == (positions[first - 1] + 1) % 104 != 0
 
 
+def test_realignment_reaches_the_readers_at_its_v5():
+    receiver = VtReceiver()
+    reader = Reader(receiver.region)
+    slots = []
+    for word in (vtp.new_data_word(45), vtp.word(45), vtp.word(45), vtp.new_data_word(5), vtp.new_data_word(100),
+                 vtp.word(100), vtp.word(100)):
+        slots += slots_of_superframe(word, range(104))
+
+    # Read at the centre fill and note what the writer has written at each read
+    positions = {}
+    written_at = {}
+    for frame_number, slot, byte in slots:
+        receiver.slot(frame_number, slot, byte)
+        while not reader.waiting and reader.fill() > CENTRE:
+            address = reader.read
+            written_at[address] = receiver.region.written
+            positions[address] = reader.next()[1]
+
+    # The first new V5 is reached before the second is written, then the second
+    v5 = [index for index, (_, is_v5) in enumerate(receiver.written) if is_v5]
+    first_new = next(index for index in v5 if (index - v5[0]) % 104 != 0)
+    second_new = next(index for index in v5 if index > first_new and (index - first_new) % 104 != 0)
+    assert second_new - first_new == 104 - 5 + 100
+    assert written_at[first_new] <= second_new
+    assert positions[first_new] == 0
+    assert positions[first_new - 1] != 103
+    assert [positions[address] for address in range(first_new, second_new)] == [
+        number % 104 for number in range(second_new - first_new)]
+
+
 def slots_of_superframe(word, payload, justification=None, v3=0x00):
     """Feed one superframe of slots, V1 first, into a receiver."""
     out = []
