@@ -75,7 +75,7 @@ for none, and the test or run that covers it.
      - The pointer generator had no recovery rule when its own fill underflows. After ``rx_clk`` stops for 4.85 ms the reader laps the writer and sends old and new bytes mixed, with no NDF.
      - medium
      - A generator whose fill leaves 16 to 272 bytes, or whose receive bytes resume after a stop, re-centres and sends a new pointer with NDF.
-     - Bench run ``rx_stop``; the generator's unit bench.
+     - Bench run ``bist``, whose first part stops and restarts ``rx_clk``; the generator's unit bench.
    * - S4
      - The store readers could not find V5 after a new data flag, because the store holds only payload and the plan gave no other way to pass V5.
      - medium
@@ -90,4 +90,4 @@ for none, and the test or run that covers it.
      - Found by the model: a reader that re-centres when its VT enters NORM reads 144 stale bytes from before the VT was lost.
      - medium
      - A VT that enters NORM starts both readers at the write address, and they wait for 144 new bytes, sending VT AIS or ones meanwhile.
-     - Bench runs ``rx_stop``, ``pointer_events`` and ``resets``; the lane and generator unit benches fail on stale reads.
+     - Bench runs ``bist`` (its stopped receive clock), ``pointer_events`` and ``resets``; the lane and generator unit benches fail on stale reads.

@@ -20,7 +20,7 @@ lower-left (south-west) corner of the die, seen from above. The bond pads of the
 west side are centred at x = 105, those of the north side at y = 2,605, those of
 the east side at x = 2,605 and those of the south side at y = 105. The pads stand
 86.2 um apart on the west, north and south sides and 82.8 um apart on the east
-side. All positions are those of the routed layout of run r15.
+side. All positions are those of the routed layout of run r17.
 
 Each pad instance is named ``u_pad_`` followed by the pin name, with a bus index
 after an underscore (``u_pad_ds1_clk_27``). The supply pads are named by net and
@@ -486,7 +486,7 @@ Sign-off covers the core supply from 1.08 V to 1.32 V and the pad supply from
 3.0 V to 3.6 V. All five VDD pads and all five VSS pads feed the core ring, from
 which a mesh on TopMetal1 and TopMetal2 carries the supply into the core. The
 pad supply reaches every pad cell through the rails of the pad ring. The sign-off
-of run r15 estimated 118.2 mW under the chip bench's workload, 49.1 mW of it in
+of run r17 estimated 118.2 mW under the chip bench's workload, 49.1 mW of it in
 the SRAMs and 21.6 mW in the clock network.
 
 Board load and drive
@@ -532,7 +532,7 @@ The bus and DS1 pins are timed at the pads against the clock pins:
    * - ``tx_data[7:0]``, ``tx_spe``, ``tx_c1j1v1``
      - change after the rising edge of ``tx_clk`` and are valid 12 ns after it.
    * - ``ds1_data[27:0]``, ``ds1_clk[27:0]``
-     - change within 12 ns of the rising edge of ``clk``, both pins of a pair within 2 ns of each other. The largest pair skew in run r15 was 1.144 ns (slow corner, channel 8). Your line unit samples ``ds1_data`` on the falling edge of ``ds1_clk``.
+     - change within 12 ns of the rising edge of ``clk``, both pins of a pair within 2 ns of each other. The largest pair skew in run r17 was 1.144 ns (slow corner, channel 8). Your line unit samples ``ds1_data`` on the falling edge of ``ds1_clk``.
 
 Clocks
 ------
@@ -546,7 +546,7 @@ Clocks
      - notes
    * - ``clk``
      - 100 MHz
-     - in normal operation and BIST. In scan the tester pulses it (see `Scan test`_). The insertion delay from the pad to the registers was 2.454 ns at the slow corner in run r15.
+     - in normal operation and BIST. In scan the tester pulses it (see `Scan test`_). The insertion delay from the pad to the registers was 2.454 ns at the slow corner in run r17.
    * - ``rx_clk``
      - 6.48 MHz
      - the receive bus clock, unrelated to ``clk``. When it stops, every VT goes to LOP after four frame times, and the chip recovers when it runs again.
@@ -645,7 +645,7 @@ changes at one time in the period:
      - 36 ns
 
 Chain k shifts in from ``rx_data[k]`` and out on ``tx_data[k]``. The table gives
-the chains of run r15. Each holds 1,010 flops, 8,080 in all, and the layout
+the chains of run r17. Each holds 1,010 flops, 8,080 in all, and the layout
 writes the order of every chain's flops into ``build/flow/scan_chains.txt``.
 
 .. list-table::
@@ -701,7 +701,7 @@ In shift, clock group g takes ``clk`` g delay steps late, so that the chains can
 pass from a later group to an earlier one without lockup latches. One step is
 about 3.15 ns at the fast corner and 7.3 ns at the slow corner (Design plan,
 section Clocking), and the closest edges of two groups were 2.168 ns apart in
-run r15 (fast corner, groups 2 and 3). Group 3 rises about 24 ns after the pad at
+run r17 (fast corner, groups 2 and 3). Group 3 rises about 25 ns after the pad at
 the slow corner, so its pulse ends before the strobe. In capture every group
 takes ``clk`` directly.
 
@@ -734,7 +734,7 @@ and all ones. To run it:
    Memory BIST). ``tx_data[7:6]`` and ``tx_c1j1v1`` stay at 0. The status is
    registered on ``clk``, so strobe it against ``clk``.
 4. Wait for done, at most 12,000 ``clk`` cycles (120 us) after ``bist_en`` rises.
-   In the chip bench's run ``bist`` of the r15 sign-off, done came 10,254 cycles
+   In the chip bench's run ``bist`` of the r17 sign-off, done came 10,254 cycles
    after ``bist_en`` rose.
 5. Read fail and the SRAM number, lower ``bist_en`` and reset the chip.
 
@@ -754,4 +754,30 @@ too.
 Open items
 ----------
 
-The open items of the current release stand in this section.
+Release 1.0 is not signed off. The sign-off of run r17 left one item open, and
+a few checks were not run in full. None of them changes the pins, the timing or
+the procedures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - mutants of the chip bench
+     - 25 of 30 caught, 26 needed; 15 of 20 in the control draw, 14 needed
+     - Three survivors change nothing at the pins in any supported use, one
+       needs 21 ms from reset, and the store arbiter's order moves about 60 of
+       450,000 DS1 pulses by one clock step, below the receive crossing's own
+       uncertainty of one cycle (record of run r16)
+   * - run time of the chip bench
+     - 36.0 s on an idle machine, 42 s beside the rest of a sign-off
+     - The sign-off asks for 40 s, and reports the excess as a note
+   * - the kit's extra DRC rules
+     - not run
+     - They take over an hour on this die. The main rule deck passes with no
+       marker
+   * - antenna rules at the pad cells' inputs
+     - not checked
+     - The kit's LEF gives no gate area for the inputs of ``sg13g2_IOPadOut30mA``
+       and the bond pad, so the sign-off cannot judge the nets into them

@@ -23,7 +23,7 @@ You run every command from the repository root.
    * - model tests
      - the reference model, and the committed cases against what the model writes
      - ``make model-test``
-   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``rx_stop``, ``stuffing``, ``random`` and ``scan``
+   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random`` and ``scan`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``)
      - the chip RTL at its pins, with line and branch coverage and the mutant runs
      - ``make test`` (the sign-off's bench group)
    * - lane unit benches in ``tests/unit/lane``

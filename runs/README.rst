@@ -161,3 +161,12 @@ both in ns; area is the standard-cell area without fill.
      -
      -
      - ``r16_mutants.rst``
+   * - r17
+     - release 1.0: ``make``, ``make views`` and ``make signoff`` from a clean checkout of 2677060, OPEN on mutants only (25 of 30)
+     - +0.909
+     - 0
+     - +0.083
+     - 3 edges over the adjusted capacity, with free tracks
+     - 0
+     - 917,796
+     - ``r17_release.rst``

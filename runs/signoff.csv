@@ -1,6 +1,6 @@
 name,figure,value
 flatiron_vtm,bench_step_cycles,7
-flatiron_vtm,cell_area_um2,924401
+flatiron_vtm,cell_area_um2,917796
 flatiron_vtm,core_area_um2,3.87479e+06
 flatiron_vtm,die_area_um2,7.3441e+06
 flatiron_vtm,excepted_endpoints,230
@@ -8,8 +8,8 @@ flatiron_vtm,exceptions,40
 flatiron_vtm,hold_slack_ns,0.082787
 flatiron_vtm,max_delays_ns,10
 flatiron_vtm,period_ns,10
-flatiron_vtm,power_mw,118.266
+flatiron_vtm,power_mw,118.181
 flatiron_vtm,setup_slack_ns,0.908929
 flatiron_vtm,synth_cells,38482
 flatiron_vtm,timed_endpoints,60625
-flatiron_vtm,wire_length_um,3.17076e+06
+flatiron_vtm,wire_length_um,3.17468e+06
