@@ -771,7 +771,7 @@ the procedures above.
        450,000 DS1 pulses by one clock step, below the receive crossing's own
        uncertainty of one cycle (record of run r16)
    * - run time of the chip bench
-     - 36.0 s on an idle machine, 42 s beside the rest of a sign-off
+     - 38.0 s one run after another on an idle machine, 42 to 47 s as the sign-off sums them
      - The sign-off asks for 40 s, and reports the excess as a note
    * - the kit's extra DRC rules
      - not run

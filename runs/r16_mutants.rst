@@ -150,12 +150,15 @@ of such collisions over all ten runs and the twin case found none.
      - 15 of 20
    * - runs in turn, idle machine
      - 35.3 s
-     - 36.0 s (commit 212d674), 38.7 s with the new case
+     - 38.0 s
    * - model tests
      - 112
      - 113
 
-The bench's ten runs took 36.0 s on an idle machine at commit 212d674, and
+The bench's ten runs took 38.0 s one after another on an idle machine, each
+started from the command that the sign-off's bench folder keeps for it, and
 ``pointer_events`` took 4.52 s with the new case against 4.60 s before. The
-sign-off's bench check reported 42 s and 47 s when it ran beside other work on a
-loaded machine, over the 40 s it asks for.
+sign-off's bench check sums the runs as it starts them side by side, and
+reported 36.0 s at commit 212d674, and 42 s and 47 s with the new case, the
+last on an idle machine. That is over the 40 s it asks for, and it reports the
+excess as a note.

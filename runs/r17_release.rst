@@ -85,8 +85,8 @@ Not checked here
 ----------------
 
 The bench's ten runs took 42 s in the sign-off, beside its other checks, over
-the 40 s that it asks for, and 36.0 s in turn on an idle machine at commit
-212d674 (r16). The kit's extra DRC rules were not run (over an hour on this
+the 40 s that it asks for, and 38.0 s one after another on an idle machine
+(r16). The kit's extra DRC rules were not run (over an hour on this
 die). The antenna check notes that the kit's LEF gives no gate area for the
 inputs of ``sg13g2_IOPadOut30mA`` and the bond pad, so nets into them were not
 judged.
