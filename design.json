@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=stuffing",
       "+test=random +seed=1",
-      "+test=scan"
+      "+test=scan",
+      "+test=uptime"
     ],
     "timescale": "1ns/1ps"
   },
