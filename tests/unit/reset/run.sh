@@ -104,52 +104,59 @@ first_difference() {
 }
 
 # Chip from a zero start, four states and random starts
-start_state() {
-    selected start_state || return 0
-    echo "== start_state: chip reset of 1 us from a start state, traced for 5 ms"
+# Argument: the bench name, its log prefix and its extra plusargs
+# start_state resets the chip by rst_n; start_state_core stops clk through the pin
+# reset, so that the core alone stays in reset for three frame times with both bus
+# clocks and the stream running.
+chip_start() {
+    name=$1
+    shift
+    selected "$name" || return 0
+    echo "== $name: chip reset of 1 us from a start state, traced for 5 ms $*"
     files=$BUILD_DIR/start_state.f
     rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
     file_list "$files" $rtl $CELLS $MACROS tests/unit/reset/start_state_tb.sv
-    args="+case=tests/cases/workload +run_ns=5000000"
-    reference=$BUILD_DIR/start_state_zero.log
+    args="+case=tests/cases/workload +run_ns=5000000 $*"
+    reference=$BUILD_DIR/${name}_zero.log
     simulate "$reference" start_state_tb "$files" 0 flatiron_vtm $args +start=0
     grep -E "^(TRACE|PASS|FAIL)|ERROR" "$reference" | head -4
     if grep -q "^PASS start_state_tb" "$reference"; then
-        result pass "start_state from a zero start"
+        result pass "$name from a zero start"
     else
-        result fail "start_state from a zero start, see $reference"
+        result fail "$name from a zero start, see $reference"
     fi
 
     for start in x $(for seed in $SEEDS; do echo "random:$seed"; done); do
-        log=$BUILD_DIR/start_state_$(echo "$start" | tr ':' '_').log
+        log=$BUILD_DIR/${name}_$(echo "$start" | tr ':' '_').log
         simulate "$log" start_state_tb "$files" "$start" flatiron_vtm $args +start="$start"
         grep -E "^(TRACE|PASS|FAIL)|ERROR" "$log" | head -4
         if ! grep -q "^PASS start_state_tb" "$log"; then
-            result fail "start_state from start $start, see $log"
+            result fail "$name from start $start, see $log"
         elif ! same_trace "$reference" "$log"; then
             first_difference "$reference" "$log"
-            result fail "start_state from start $start: the pins differ from the zero start"
+            result fail "$name from start $start: the pins differ from the zero start"
         else
-            result pass "start_state from start $start, same pins as from the zero start"
+            result pass "$name from start $start, same pins as from the zero start"
         fi
     done
 
     # Bad input: no reset, so the random start state runs on
-    echo "== start_state bad input: rst_n never low"
-    log=$BUILD_DIR/start_state_unreset.log
+    echo "== $name bad input: rst_n never low"
+    log=$BUILD_DIR/${name}_unreset.log
     simulate "$log" start_state_tb "$files" random:1 flatiron_vtm $args +start=random:1 +reset_ns=0
     grep -E "^(TRACE|PASS|FAIL)" "$log" | head -2
     if ! grep -q "^TRACE " "$log" && ! grep -q "^FAIL start_state_tb" "$log"; then
-        result fail "start_state without a reset did not run to its end, see $log"
+        result fail "$name without a reset did not run to its end, see $log"
     elif grep -q "^PASS start_state_tb" "$log" && same_trace "$reference" "$log"; then
-        result fail "start_state without a reset matched the zero start, see $log"
+        result fail "$name without a reset matched the zero start, see $log"
     else
         first_difference "$reference" "$log"
-        result pass "start_state without a reset differs from the zero start, as it must"
+        result pass "$name without a reset differs from the zero start, as it must"
     fi
 }
 
 bus_reset
-start_state
+chip_start start_state
+chip_start start_state_core +core_alone
 echo "reset benches: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

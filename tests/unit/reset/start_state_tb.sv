@@ -1,4 +1,9 @@
 // Chip reset from a start state
+//
+// With +core_alone, clk stops high during the pin reset, rst_n rises with both bus
+// clocks and the stream running, and clk starts again after +core_stop_ns. The core
+// alone is then in reset, every output must stay at 0, and the trace and the case
+// stream start again when clk does.
 
 `timescale 1ns / 1ps
 
@@ -52,6 +57,8 @@ module start_state_tb;
     string case_dir = "tests/cases/normal";
     realtime reset_ns = 1000.0;
     realtime run_ns = 4000000.0;
+    bit core_alone = 0;
+    realtime core_stop_ns = 375000.0;
 
     logic [9:0] words [0:WORDS_MAX-1];
     logic [31:0] info [0:59];
@@ -60,6 +67,8 @@ module start_state_tb;
     bit streaming = 0;
 
     bit in_reset = 0;
+    bit clk_stopped = 0;
+    bit core_held = 0;
     bit watching = 0;
     int errors = 0;
 
@@ -89,7 +98,7 @@ module start_state_tb;
     endfunction
 
     // Clocks
-    always #(CLK_HALF_NS) clk = ~clk;
+    always #(CLK_HALF_NS) if (!clk_stopped || !clk) clk = ~clk;
 
     initial begin
         #23ns;
@@ -114,7 +123,12 @@ module start_state_tb;
 
     // Check the outputs at 0 through reset
     always @(negedge clk) begin
-        if (in_reset && outputs !== '0) fail($sformatf("outputs %h in reset", outputs));
+        if ((in_reset || core_held) && outputs !== '0) fail($sformatf("outputs %h in reset", outputs));
+    end
+
+    // and at the bus clock while the core alone is in reset with clk stopped
+    always @(negedge tx_clk) begin
+        if (core_held && outputs !== '0) fail($sformatf("outputs %h with the core alone in reset", outputs));
     end
 
     // Trace the outputs on every core clock edge from the release on
@@ -158,11 +172,14 @@ module start_state_tb;
         void'($value$plusargs("case=%s", case_dir));
         void'($value$plusargs("reset_ns=%f", reset_ns));
         void'($value$plusargs("run_ns=%f", run_ns));
+        void'($value$plusargs("core_stop_ns=%f", core_stop_ns));
+        core_alone = $test$plusargs("core_alone");
         $readmemh({case_dir, "/info.hex"}, info);
         word_count = info[1];
         $readmemh({case_dir, "/rx.hex"}, words, 0, word_count - 1);
         $display("start_state_tb: start %s, rst_n low for %0.0f ns, %0.0f us traced, case %s", start, reset_ns,
                  run_ns / 1000.0, case_dir);
+        if (core_alone) $display("start_state_tb: core alone in reset for %0.0f us with clk stopped", core_stop_ns / 1000.0);
 
         // Hold the assertions off until the reset has reached every register
         // A random start state may be one that the design never reaches, and a reset
@@ -187,11 +204,36 @@ module start_state_tb;
             join_none
             #(reset_ns);
         end
-        @(negedge clk);
+        if (core_alone) begin
+            @(posedge clk);
+            clk_stopped = 1;
+            core_held = 1;
+        end else begin
+            @(negedge clk);
+        end
         if (reset_ns > 0 && !in_reset) fail("the reset ended before two edges of each bus clock");
         in_reset = 0;
         rst_n = 1;
         $display("[%9.3f us] rst_n released", $realtime / 1000.0);
+
+        // Stream and hold with clk stopped, then the stream again from its start
+        if (core_alone) begin
+            repeat (3) @(posedge rx_clk);
+            streaming = 1;
+            $display("[%9.3f us] receive stream started, clk stopped", $realtime / 1000.0);
+            #(core_stop_ns);
+            @(posedge rx_clk);
+            next_word = 0;
+            clk_stopped = 0;
+            $display("[%9.3f us] clk running again, receive stream from its start", $realtime / 1000.0);
+            fork
+                begin
+                    repeat (2) @(posedge clk);
+                    #1;
+                    core_held = 0;
+                end
+            join_none
+        end
         $asserton(0, dut);
 
         // Trace from the next core clock edge
@@ -200,13 +242,15 @@ module start_state_tb;
         watching = 1;
 
         // Start the stream once the receive side is out of reset
-        fork
-            begin
-                repeat (3) @(posedge rx_clk);
-                streaming = 1;
-                $display("[%9.3f us] receive stream started", $realtime / 1000.0);
-            end
-        join_none
+        if (!core_alone) begin
+            fork
+                begin
+                    repeat (3) @(posedge rx_clk);
+                    streaming = 1;
+                    $display("[%9.3f us] receive stream started", $realtime / 1000.0);
+                end
+            join_none
+        end
 
         repeat (int'(run_ns / WINDOW_NS)) begin
             #(WINDOW_NS);
