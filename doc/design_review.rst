@@ -3,7 +3,8 @@ Design review
 
 The plan went through a review before design work, with only the requirements
 and the plan as input, and through a second reading later (rows S1 to S4).
-Rows S5 and S6 were found by the reference model. Each finding below gives the
+Rows S5 and S6 were found by the reference model, and row S7 when the test
+plan's reset cases were read against the reset pin's behaviour. Each finding below gives the
 case that fails, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
@@ -91,3 +92,8 @@ for none, and the test or run that covers it.
      - medium
      - A VT that enters NORM starts both readers at the write address, and they wait for 144 new bytes, sending VT AIS or ones meanwhile.
      - Bench runs ``bist`` (its stopped receive clock), ``pointer_events`` and ``resets``; the lane and generator unit benches fail on stale reads.
+   * - S7
+     - The Interface listed the core in reset alone as not supported, and the test plan said that the chip never has it. ``rst_n`` is one pin, so a ``clk`` that is stopped while ``rst_n`` rises leaves the core in reset with both bus domains running: the usual power-up order where the core oscillator settles after the bus clocks, and the state after ``clk`` stops through a reset in mid-traffic. Nothing said what the pins do then or what the first frames carry, and a generator whose B3 register kept its value through such a reset passed every test.
+     - medium
+     - The Reset section gives each domain alone, the core included: every transmit and DS1 pin at 0, the transmit FIFO empty and every receive byte dropped while the core is in reset; after it, the core's reset values, a first transmit frame with B3 = ``0x00``, E1 = F1 = 0 and VT AIS in every VT, new pointers with NDF and a fresh DS1 start on each VT's entry into NORM. The RTL already did so, and needed no change.
+     - Bench run ``resets``, whose last part holds the core alone in reset for three frame times with both bus clocks running; the reset unit bench ``start_state_core`` from the zero, four-state and random starts 1 to 4; the first-frame B3 check after every reset in the transmit monitor.

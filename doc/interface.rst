@@ -188,7 +188,7 @@ J1 is at row 1, column 4, and ``tx_spe`` is 1 on columns 4 to 90 of every row.
    * - V1 marker
      - ``tx_c1j1v1`` = 1 on SPE column 1, row 0, in frame 0 of each superframe
    * - B3 (SPE column 0, row 1)
-     - even parity over every bit position of the previous frame's SPE (BIP-8)
+     - even parity over every bit position of the previous frame's SPE (BIP-8); ``0x00`` in the first frame after the core or the transmit side leaves reset, which has no previous frame
    * - C2 (row 2)
      - ``0x02``, VT-structured
    * - H4 (row 5)
@@ -509,23 +509,58 @@ Reset
 
 ``rst_n`` low resets every register at once. Each of the three clock domains
 (``clk``, ``rx_clk``, ``tx_clk``) leaves reset two of its own rising edges after
-``rst_n`` rises, so a domain whose clock is stopped stays in reset. Hold
-``rst_n`` low for at least 1 us, which covers four periods of each bus clock.
+``rst_n`` rises, so a domain whose clock is stopped while ``rst_n`` rises stays in
+reset alone until its clock runs again. Hold ``rst_n`` low for at least 1 us,
+which covers four periods of each bus clock. A domain in reset alone has the
+same minimum: it has taken the reset during the 1 us of ``rst_n`` low, whether or
+not its clock ran then, and it may leave reset at any time after ``rst_n`` rises.
+It leaves on the second rising edge of its own clock once that clock runs.
+
+Each domain can be in reset alone. The core is, for instance, on a board whose
+core oscillator settles after the bus clocks, and when ``clk`` stops through a
+reset in mid-traffic.
 
 .. list-table::
    :header-rows: 1
 
    * - domain in reset alone
      - what the rest of the chip does
+     - after it leaves reset
    * - receive
      - no receive bytes reach the core; after 4 frame times every VT is in LOP, the transmit bus carries VT AIS and every enabled DS1 sends ones
+     - the core takes bytes from the receive side's first edge out of reset on, and finds frames and pointers again by the rules of `Pointer interpretation`_
    * - transmit
-     - the transmit FIFO is held empty and the outputs are 0; every generator read address follows its write address at the centre, and generation resumes with new pointers
+     - the transmit FIFO is held empty and the outputs are 0; every generator read address follows its write address at the centre
+     - the transmit frame starts again at A1 of frame 0 of the superframe, with B3 = ``0x00``, and every VT in NORM sends a new pointer with NDF
    * - core
-     - not supported alone: the core is reset only by ``rst_n`` with the others
+     - every transmit pin and every DS1 pin is 0, the transmit FIFO is held empty, and the receive side drops every byte, so F1 packets in those frames are not seen
+     - every core register starts from its reset value, as after a pin reset: see `After the core leaves reset`_
 
 Neither FIFO accepts a word while either of its sides is in reset. The receive
 writer never waits for a reader.
+
+After the core leaves reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same holds after a pin reset, and after the core leaves a reset alone while
+both bus clocks run:
+
+* The registers hold their reset values: every channel is enabled, ``PRESET_WINDOW``
+  is 17, and the E1 and F1 counts start from 0.
+* The first receive byte that reaches the core is the one sampled on the receive
+  side's first edge out of reset, or on the second ``rx_clk`` edge after the core
+  leaves reset, whichever is later. The framer waits for the next C1, J1 and V1, and
+  every VT starts in LOP and enters NORM by the rules of `Pointer interpretation`_.
+* The transmit frame starts at A1 of frame 0 of the superframe, with the V1 marker,
+  once the transmit side is out of reset and sees the core out of reset, two
+  ``tx_clk`` edges after the core's release. After a reset of the core alone its C1
+  leaves within 10 ``tx_clk`` cycles of the core's release. The first frame
+  carries B3 = ``0x00``, E1 = F1 = 0, and VT AIS in every VT. A VT that enters NORM
+  sends VT AIS until its store region holds 144 new bytes, then its new pointer with
+  NDF at the next V1 (within 1.2 ms of entering NORM).
+* Every DS1 channel sends ones at ``F_nom``, each on its step residue counted
+  from the core's release, and starts afresh when its VT enters NORM, so its first
+  payload bit leaves within 3.32 ms of that at W = 17 (see `DS1 outputs`_).
 
 Scan
 ----

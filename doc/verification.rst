@@ -23,7 +23,7 @@ You run every command from the repository root.
    * - model tests
      - the reference model, and the committed cases against what the model writes
      - ``make model-test``
-   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random`` and ``scan`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``)
+   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random``, ``scan`` and ``uptime`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``)
      - the chip RTL at its pins, with line and branch coverage and the mutant runs
      - ``make test`` (the sign-off's bench group)
    * - lane unit benches in ``tests/unit/lane``
@@ -33,7 +33,7 @@ You run every command from the repository root.
      - ``rx_framer``, ``vt_pointer_interp``, ``elastic_store``, ``vt_pointer_gen`` and the path from the receive bytes to the transmit FIFO
      - ``tests/unit/store/run.sh``
    * - reset unit benches in ``tests/unit/reset``
-     - ``bus_reset``, both bus FIFOs with the reset synchronizers of ``test_ctrl``, and ``start_state``, the chip RTL reset from a start state
+     - ``bus_reset``, both bus FIFOs with the reset synchronizers of ``test_ctrl``; ``start_state``, the chip RTL reset from a start state; and ``start_state_core``, the same with the core alone in reset
      - ``make reset-units``, which ``make test`` runs
    * - unit benches in ``tests/unit/infra``
      - ``bus_fifo_tb``, ``clock_stagger_tb``, ``mbist_ctrl_tb`` and ``packet_decoder_tb``
@@ -52,9 +52,11 @@ Reset cases
 -----------
 
 The chip has one reset pin and three clock domains (Interface, section Reset).
-A domain is in reset alone when its clock stops while ``rst_n`` is low, and it
-leaves reset two of its own rising edges after its clock runs again. The core is
-never in reset alone in the chip.
+A domain is in reset alone when its clock is stopped while ``rst_n`` rises, and
+it leaves reset two of its own rising edges after its clock runs again. Each of
+the three can be: the receive or transmit side when its bus clock is missing, and
+the core on a board whose core oscillator settles after the bus clocks, or when
+``clk`` stops through a reset in mid-traffic.
 
 ``bus_reset`` drives the reset inputs of both bus FIFOs itself. It releases a
 reset alone on a rising edge of its own domain's clock, as the domain's
@@ -71,6 +73,14 @@ reset net already reads low takes the reset only on its next clock edge, so the
 bench checks the pins at 0 from the second edge of each bus clock on. It also
 holds the design's assertions off until ``rst_n`` rises, because a random state
 need not be one that the design reaches.
+
+``start_state_core`` is ``start_state`` with ``+core_alone``. ``clk`` runs for
+the 1 us of ``rst_n`` low and then stops high. ``rst_n`` rises with both bus
+clocks and the ``workload`` stream running, and ``clk`` starts again three
+frame times later. The stream then starts again from its first frame, and the
+trace starts with ``clk``. Every output must be 0 at each ``tx_clk`` fall and
+each ``clk`` fall until the core leaves reset. The zero start, the four-state
+start and random starts 1 to 4 must give the same pins in every core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +101,13 @@ need not be one that the design reaches.
    * -
      - ``bus_reset``
      - ``tx_full`` and ``tx_side_reset`` stay high, the transmit pins stay at 0, no word taken before the reset ever leaves, and the words taken after it leave in order (4 times in mid-traffic and 52 times across a transfer).
-   * - core reset alone, FIFO core sides only
+   * - core reset alone
+     - chip run ``resets``
+     - At the end of the run, in mid-traffic, ``clk`` stops high on the first edge after ``rst_n`` falls, ``rst_n`` rises 1 us later with both bus clocks and the stream running, and ``clk`` starts again three frame times later. Every output must be 0 at each ``tx_clk`` and ``clk`` fall until the core leaves reset, on the second ``clk`` edge. From the first cycle after that, the DS1 pins are checked as after every other reset (ones at ``F_nom``, on the same step residues), and the transmit monitor checks the first frame, whose C1 must come within 10 ``tx_clk`` cycles of the release: C1, E1 = F1 = 0, B3 = ``0x00``, C2, H4, the V1 marker and VT AIS in every VT. The case stream then starts again, and every VT must send a new pointer with NDF within 1.2 ms of entering NORM.
+   * -
+     - ``start_state_core``
+     - Outputs at 0 through the reset and the pins from the release on equal to those of the zero start in every core cycle for 5 ms, from four states and random starts 1 to 4.
+   * -
      - ``bus_reset``
      - The same receive and transmit checks, with the core sides of both FIFOs in reset and the bus sides running (104 resets).
    * - each reset in mid-traffic
@@ -137,6 +153,67 @@ need not be one that the design reaches.
      - ``bus_reset``
      - One word pushed into the empty transmit FIFO, then a transmit, core or pin reset asserted in each of 52 core cycles from the push to past the return of the read pointer to the core.
 
+Long uptime
+-----------
+
+A line card runs for months, and a channel is provisioned at any time after
+reset, so its preset must start at the lane's next window boundary whatever the
+value of the lane's free-running count (24 bits, 168 ms at 100 MHz). Run
+``uptime`` resets the chip with all three clocks running, stops both bus clocks
+before ``rst_n`` rises, and lets the core run alone for 18.6 ms. It then starts
+both bus clocks and the ``workload`` stream. A packet in frames 0 to 3 disables
+channels 0 to 7, and one in frames 4 to 7 enables them again 1,965,047 core
+cycles after reset, so that they wait for their window boundary from about
+2^21 - 2^16 cycles on, and the boundary they take is the one at 2^21. Each
+channel's DS1 payload must then begin within the bound of the DS1 outputs
+section of the Interface, 3.32 ms after its enable at W = 17, and every channel
+of every lane is checked against the case as in the other runs.
+
+Where the time goes: the core's clock gives 100 million edges a second against
+6.5 million for each bus clock, and Verilator evaluates the core on every edge,
+so a millisecond of the wait costs about as much as a millisecond of traffic
+(about 1 s). Stopping the bus clocks saves the stream and the monitors, not the
+core. The wait therefore leaves out:
+
+* receive and transmit traffic: both bus sides stay in reset, every VT is in LOP,
+  and no byte crosses either FIFO, so the store, the pointer interpreter and the
+  generator hold no data and their counts do not advance;
+* the DS1 checks after the first 100 us: the monitor is off until the stream
+  starts, though every channel sends ones at ``F_nom`` all along;
+* any count of over 24 bits, and the wrap of the lane's count at 2^24 cycles
+  (168 ms), which no run reaches.
+
+What the run costs, measured in run r18 with ``signoff run --only``, each with
+its own output folder, before the run was added (commit ecc32a7) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - bench, the runs one after another on an idle machine
+     - 38.0 s
+     - 60.9 s, of which ``uptime`` 21.8 s and ``resets`` 3.8 s (2.4 s before its core-alone part)
+   * - bench, the sign-off's sum of the runs side by side
+     - 35.7 s
+     - 76 s
+   * - gatesim
+     - 287 s
+     - 420 s; ``uptime`` takes about 70 s a start on the synthesized netlist and 190 s on the final one
+   * - mutants
+     - 432 s
+     - 580 s
+
+Neither gatesim nor mutants reached its time-out, so ``uptime`` stays in the
+sign-off's bench. The sign-off notes that the runs take more than 40 s together.
+No other run was shortened: in r18 the runs ``workload``, ``tx_stop`` and
+``random`` each caught no mutant and reached no line or branch that another run
+does not, but each is the only run of a specified condition (the power workload
+and the bench's cycle figure, a stopped transmit clock while the DS1 payload
+starts, random clock phases and offsets), and its length is that of the
+condition.
+
 Bad inputs
 ----------
 
@@ -157,16 +234,47 @@ bench.
    * - ``start_state``
      - ``rst_n`` never low (``+reset_ns=0``) from random start 1
      - The pins differ from the zero start in the first window of the trace.
+   * - ``start_state_core``
+     - ``rst_n`` never low (``+reset_ns=0``) from random start 1, with ``clk`` stopped as in the good runs
+     - The pins differ from the zero start in the first window of the trace.
    * - ``make reset-sim``
      - the slot counter of lane 1 left out of reset in the netlist
      - An output is unknown after the release.
+
+The chip bench's checks of the core alone in reset and of the first frame after
+a reset were each seen to fail once, in run r18, on a copy of the RTL with one
+deliberate fault. The copies are not kept, since a fault of the design is not a
+bench input. The uptime check failed on the sign-off's own mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check in the chip bench
+     - fault in the copy
+     - how run ``resets`` or ``uptime`` fails
+   * - outputs at 0 while the core alone is in reset
+     - the DS1 data registers without their reset
+     - ``outputs 00 0 0, DS1 fffffff 0000000 while the core is in reset``
+   * - B3 = ``0x00`` in the first frame after a reset
+     - the generator's ``bip_last`` left out of its reset branch, so it keeps its value through a reset
+     - ``B3 is 1e in the first frame after a reset, expected 00``
+   * - V1 marker in the first frame after a reset
+     - the generator's frame number reset to 1
+     - ``no V1 marker in the first frame after a reset``
+   * - C1 within 10 ``tx_clk`` cycles of the core's release
+     - the transmit FIFO's read side waits 15 more ``tx_clk`` cycles after it sees the core
+     - ``no C1 on the transmit bus within 10 tx_clk cycles of the core's release``
+   * - payload within 3.32 ms of an enable after long uptime
+     - the sign-off's mutant of lane 0's window mask, bit 21 inverted
+     - ``channel 0: no payload by cycle 2297190, 332544 cycles after its start``, on channels 0 to 6
 
 Running the reset benches
 -------------------------
 
 ``tests/unit/reset/run.sh`` runs both benches, or those that you name
-(``bus_reset``, ``start_state``). It writes the logs into ``build/unit/reset``,
+(``bus_reset``, ``start_state``, ``start_state_core``). It writes the logs into ``build/unit/reset``,
 or into the folder that you give in ``BUILD_DIR``, and ``SEEDS`` sets the random
-starts. ``bus_reset`` takes a few seconds in all, and ``start_state`` about half
-a minute a start. The script ends on a line that counts the passed and failed
+starts. ``bus_reset`` takes a few seconds in all, and ``start_state`` and
+``start_state_core`` about half a minute a start. The script ends on a line that counts the passed and failed
 runs, and it exits non-zero when one failed.
