@@ -20,7 +20,9 @@ lower-left (south-west) corner of the die, seen from above. The bond pads of the
 west side are centred at x = 105, those of the north side at y = 2,605, those of
 the east side at x = 2,605 and those of the south side at y = 105. The pads stand
 86.2 um apart on the west, north and south sides and 82.8 um apart on the east
-side. All positions are those of the routed layout of run r17.
+side. All positions are those of the routed layout of run r17, which run r19,
+the signed-off release, rebuilt byte for byte; the figures of r17 below are
+those of r19.
 
 Each pad instance is named ``u_pad_`` followed by the pin name, with a bus index
 after an underscore (``u_pad_ds1_clk_27``). The supply pads are named by net and
@@ -569,9 +571,14 @@ Reset
 3. Release ``rst_n``. Each clock domain leaves reset two of its own rising edges
    later.
 
-A domain whose clock is stopped stays in reset until its clock runs. The
-receive side then delivers no bytes to the core, and the transmit side holds its
-pins at 0. Every register takes its reset value. The SRAMs keep whatever they
+A domain whose clock is stopped while ``rst_n`` rises stays in reset until its
+clock runs. The receive side then delivers no bytes to the core, and the
+transmit side holds its pins at 0. The core may be in reset alone too, as on a
+board whose core oscillator settles after the bus clocks: every transmit and DS1
+pin is then 0 and the receive bytes are dropped, and once ``clk`` runs the core
+starts as after a pin reset, with every channel enabled and its registers at
+their reset values. Write your configuration packets again after such a reset
+(Interface, section Reset). Every register takes its reset value. The SRAMs keep whatever they
 held, and the chip does not use it before it writes them anew. In test mode the
 reset synchronizers are bypassed, so ``rst_n`` resets and releases every
 register at once.
@@ -754,9 +761,9 @@ too.
 Open items
 ----------
 
-Release 1.0 is not signed off. The sign-off of run r17 left one item open, and
-a few checks were not run in full. None of them changes the pins, the timing or
-the procedures above.
+Release 1.0 is signed off: run r19 built commit 1ec8298 from a clean checkout,
+and both its sign-off and the release sign-off passed. A few checks were not run
+in full. None of them changes the pins, the timing or the procedures above.
 
 .. list-table::
    :header-rows: 1
@@ -764,15 +771,10 @@ the procedures above.
    * - item
      - figure
      - cause
-   * - mutants of the chip bench
-     - 25 of 30 caught, 26 needed; 15 of 20 in the control draw, 14 needed
-     - Three survivors change nothing at the pins in any supported use, one
-       needs 21 ms from reset, and the store arbiter's order moves about 60 of
-       450,000 DS1 pulses by one clock step, below the receive crossing's own
-       uncertainty of one cycle (record of run r16)
    * - run time of the chip bench
-     - 38.0 s one run after another on an idle machine, 42 to 47 s as the sign-off sums them
-     - The sign-off asks for 40 s, and reports the excess as a note
+     - 60.9 s one run after another on an idle machine, 70 to 73 s as the two sign-offs of run r19 sum them
+     - The sign-off asks for 40 s, and reports the excess as a note. Run
+       ``uptime`` alone takes 21.8 s to reach 2^21 core cycles of uptime
    * - the kit's extra DRC rules
      - not run
      - They take over an hour on this die. The main rule deck passes with no

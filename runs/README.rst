@@ -170,3 +170,21 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 917,796
      - ``r17_release.rst``
+   * - r18
+     - bench only: the core alone in reset in run ``resets``, run ``uptime``, their cost and a run-by-run mutant and coverage table; mutants 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r18_core_reset_uptime.rst``
+   * - r19
+     - release 1.0: ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout of 1ec8298, SIGNOFF PASS in both sign-offs
+     - +0.909
+     - 0
+     - +0.083
+     - 3 edges over the adjusted capacity, with free tracks
+     - 0
+     - 917,796
+     - ``r19_release.rst``
