@@ -53,7 +53,6 @@ and reported N/A in both runs, as in r09, r15 and r17. A second clone of
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        16 of 16 items passed, 130 s
            note: the runs took 70 s in all; over 40 s makes gatesim and mutants slow
    PASS  slack        72 of 72 items passed, 165 s
