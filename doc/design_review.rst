@@ -4,7 +4,10 @@ Design review
 The plan went through a review before design work, with only the requirements
 and the plan as input, and through a second reading later (rows S1 to S4).
 Rows S5 and S6 were found by the reference model, and row S7 when the test
-plan's reset cases were read against the reset pin's behaviour. Each finding below gives the
+plan's reset cases were read against the reset pin's behaviour. Rows T1 to T9
+come from the review of the VT state report of release 1.1, held on its draft
+specification before its RTL, with the requirements, the plan and the change as
+the only input. Each finding below gives the
 case that fails, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
@@ -97,3 +100,48 @@ for none, and the test or run that covers it.
      - medium
      - The Reset section gives each domain alone, the core included: every transmit and DS1 pin at 0, the transmit FIFO empty and every receive byte dropped while the core is in reset; after it, the core's reset values, a first transmit frame with B3 = ``0x00``, E1 = F1 = 0 and VT AIS in every VT, new pointers with NDF and a fresh DS1 start on each VT's entry into NORM. The RTL already did so, and needed no change.
      - Bench run ``resets``, whose last part holds the core alone in reset for three frame times with both bus clocks running; the reset unit bench ``start_state_core`` from the zero, four-state and random starts 1 to 4; the first-frame B3 check after every reset in the transmit monitor.
+   * - T1
+     - ``rx_clk`` stops just after the edge that samples a V2 or a C1. The byte enters the receive FIFO only on the next edge, so that V2 never changes the state, and the loss of frame comes one frame earlier than a bound counted from the last C1 sampled.
+     - medium
+     - The report's timing counts from the write edge, the edge after the one that samples the byte, and the Interface says that a byte with no edge after it never reaches the core.
+     - Bench run ``bist`` of release 1.1, whose ``rx_clk`` stops just after sampling a C1 and, after the restart, just after sampling VT 0's first V2; the transmit monitor's report check, which counts from write edges.
+   * - T2
+     - A pin reset with ``tx_clk`` stopped as ``rst_n`` rises. VTs can reach NORM before ``tx_clk`` runs, so the first frame shows NORM where the draft promised every VT in LOP, and the 1.0 text's E1 = F1 = 0 and VT AIS in the first frame fail the same case.
+     - medium
+     - The first-frame rule (every VT in LOP, E1 = F1 = 0, VT AIS) holds when ``tx_clk`` runs as the core leaves reset. A transmit side that leaves reset later sends the states of its time.
+     - Bench run ``resets`` of release 1.1, which releases the transmit side after every VT is in NORM and wants ``0x55`` in its first frame; the ECO fault ``report_tx_reset`` fails it.
+   * - T3
+     - The draft gave three superframes as the earliest NORM after reset. An enabled NDF gives NORM on the VT's first V2, 812 receive bytes after the first C1, so frame 1 can already show NORM and a bench built on the draft would fail a correct chip.
+     - medium
+     - The Interface gives the earliest NORM and why the first frame still shows LOP (D10 leaves about 630 ``tx_clk`` cycles after the release).
+     - The model test of the report (LOP in frame 0, NORM from frame 2 on the workload case), and the report check in every bench run.
+   * - T4
+     - The draft's timing rested on the build instant and the state change, neither of which a bench sees at the pins. The loss-of-frame time had no tolerance, and "at the build edge" did not say before or after.
+     - medium
+     - One rule a case at the pins, each with an early and a late side: old state up to the write edge, new state from the 11th ``tx_clk`` edge after the write edge plus 0.5 us, LOP 50,000 to 50,050 ``clk`` cycles after the last C1's write edge.
+     - The transmit monitor's report check in every frame of every run, with the ECO fault ``report_stale``; bench run ``report_phase``, which asserts every distance from 0 to 12 ``tx_clk`` cycles between a V2's write edge and its report byte, with the ECO fault ``frame_late``.
+   * - T5
+     - A state shorter than the report's interval is never shown, for instance a LOP while ``tx_clk`` is stopped, or a loss of frame ended by a new pointer in the next frame.
+     - medium
+     - The Interface bounds only states that hold for 821 ``tx_clk`` cycles while ``tx_clk`` runs, and says that a shorter one can be missed. Holding LOP and AIS until reported would need 28 new registers, which the ECO does not add.
+     - Not tested: no run changes a state while ``tx_clk`` is stopped.
+   * - T6
+     - The Transmit bus table's row "other transport overhead ``0x00``" covered D4 to D10, so a bench built from the table would flag every 1.1 frame.
+     - medium
+     - The table has a row for D4 to D10 and keeps D11 and D12 at ``0x00``.
+     - The transmit monitor's overhead check, which wants ``0x00`` in D11, D12 and every other unused byte, with the ECO fault ``report_position``.
+   * - T7
+     - The receive side in reset alone was said to hold its states until the loss of frame. It can be in reset alone only after a pin reset, which puts every VT in LOP, and the mid-traffic stop of ``rx_clk`` was missing.
+     - low
+     - The report's table gives the receive side in reset alone as LOP throughout, and adds rows for ``rx_clk`` stopped in mid-traffic and for its return.
+     - Bench run ``resets`` of release 1.1, with ``rx_clk`` held about 600 us after a pin reset and every report byte ``0xAA`` meanwhile.
+   * - T8
+     - In scan test mode ``tx_spe`` and ``tx_c1j1v1`` keep moving, so a monitor that locks to them reads chain bits, ``0x00`` among them, in D4.
+     - low
+     - The Interface says that the markers mark no frame in test mode, and the rule that a 1.1 part never sends ``0x00`` in D4 holds in normal operation.
+     - The scan shift simulation of the ECO layout, with no frame expected.
+   * - T9
+     - The draft passed the 56 state bits to the generator, which lies east of the store banks, while the interpreter lies west of them: 56 new nets across the store channel.
+     - medium
+     - The interpreter selects the report byte by a 3-bit index from the generator, so 11 nets cross, and no register is added.
+     - The ECO's sign-off: setup and hold on the new paths, routing, LVS, and the equivalence of the ECO netlist with the patched RTL.

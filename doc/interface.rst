@@ -181,7 +181,9 @@ J1 is at row 1, column 4, and ``tx_spe`` is 1 on columns 4 to 90 of every row.
      - number of packets rejected for a bad CRC, modulo 256
    * - F1 (row 2, column 3)
      - number of packets accepted, modulo 256
-   * - other transport overhead
+   * - D4 to D10 (rows 6 to 8)
+     - VT state report, from release 1.1 (see `VT state report`_); ``0x00`` in release 1.0
+   * - other transport overhead, D11 and D12 included
      - ``0x00``
    * - J1 (SPE column 0, row 0)
      - ``0x00``, with ``tx_c1j1v1`` = 1
@@ -412,6 +414,143 @@ AIS continues until the store holds 144 new bytes of it (0.69 ms), and the new
 pointer with NDF follows at the next V1, so the transmit side carries the VT
 again within 1.2 ms.
 
+VT state report
+---------------
+
+From release 1.1 every transmit frame reports the receive pointer state of each
+VT (NORM, LOP or AIS, see `Pointer interpretation`_) in seven line overhead
+bytes, D4 to D10. Release 1.0 sends these bytes as ``0x00``. Each byte carries
+four VTs, two bits each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - row, column
+     - bits 7:6
+     - bits 5:4
+     - bits 3:2
+     - bits 1:0
+   * - D4
+     - 6, 1
+     - VT 0
+     - VT 1
+     - VT 2
+     - VT 3
+   * - D5
+     - 6, 2
+     - VT 4
+     - VT 5
+     - VT 6
+     - VT 7
+   * - D6
+     - 6, 3
+     - VT 8
+     - VT 9
+     - VT 10
+     - VT 11
+   * - D7
+     - 7, 1
+     - VT 12
+     - VT 13
+     - VT 14
+     - VT 15
+   * - D8
+     - 7, 2
+     - VT 16
+     - VT 17
+     - VT 18
+     - VT 19
+   * - D9
+     - 7, 3
+     - VT 20
+     - VT 21
+     - VT 22
+     - VT 23
+   * - D10
+     - 8, 1
+     - VT 24
+     - VT 25
+     - VT 26
+     - VT 27
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - receive state
+   * - ``01``
+     - NORM
+   * - ``10``
+     - LOP
+   * - ``11``
+     - AIS
+   * - ``00``
+     - never sent in normal operation
+
+A byte with every VT in NORM is ``0x55``, in LOP ``0xAA`` and in AIS ``0xFF``.
+Since no field is ``00``, a 1.1 part never sends ``0x00`` in D4 to D10 in normal
+operation. A host that reads ``0x00`` in D4 is connected to a 1.0 part, which has
+no report.
+
+Timing
+~~~~~~
+
+The core builds each transmit byte shortly before it leaves, and a report byte
+carries the states of its four VTs as they stand at one ``clk`` edge of its build.
+The four fields of one byte therefore always agree in time, while the seven bytes
+of a frame are built at seven different times. A byte leaves at most 11 ``tx_clk``
+cycles after its build, counted in edges of ``tx_clk`` itself. While ``tx_clk`` is
+stopped, bytes built before the stop wait in the transmit FIFO and leave first when
+it runs again.
+
+Seen at the pins, take the ``rx_clk`` edge that writes a V2 byte into the receive
+FIFO (the edge after the one that samples it) as its write edge:
+
+* The VT's state changes no earlier than the write edge, and within 0.5 us of it.
+* A report byte that leaves on or before the write edge carries the old state.
+* A report byte that leaves on a ``tx_clk`` edge 11 or more edges after the
+  0.5 us have passed carries the new state, until the next change.
+* The loss of the receive frame puts every VT in LOP between 50,000 and 50,050
+  ``clk`` cycles (500.0 to 500.5 us) after the write edge of the last C1. A V2 or
+  C1 that is sampled just before ``rx_clk`` stops, with no edge after it, never
+  reaches the core.
+
+Each VT's byte is sent once a frame, so a state that holds for at least 821
+``tx_clk`` cycles (one frame and 11 cycles) while ``tx_clk`` runs is shown in at
+least one frame, at the latest 821 cycles after the 0.5 us have passed. A shorter
+state can be missed, for instance a LOP while ``tx_clk`` is stopped, or a loss of
+the receive frame that ends with a new pointer in the next frame.
+
+After reset and in other modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - report
+   * - first frame after a pin reset with ``tx_clk`` running as the core leaves reset, and after the core leaves a reset alone
+     - every VT in LOP (``0xAA`` in all seven bytes)
+   * - first frame after the transmit side leaves reset later than the core (a reset of the transmit side alone, or ``tx_clk`` stopped as ``rst_n`` rises)
+     - the states at the build of each byte
+   * - receive side in reset alone (``rx_clk`` stopped as ``rst_n`` rises)
+     - every VT in LOP, since the core left reset with every VT in LOP and receives nothing
+   * - ``rx_clk`` stopped in mid-traffic
+     - the states held before the stop, then every VT in LOP by the rule above
+   * - receive bytes resume
+     - each VT in LOP until its pointer is found, then NORM (or AIS) by the rules above
+   * - memory BIST
+     - no frame: the transmit pins carry the BIST status. Normal operation after BIST starts with ``rst_n``.
+   * - scan test mode
+     - no frame: ``tx_data`` carries the chain tails, and ``tx_spe`` and ``tx_c1j1v1`` move without marking a frame
+
+Every VT starts in LOP after the core's reset. The earliest NORM is on the VT's
+first V2, by an enabled NDF, at least 812 receive bytes after the first C1 that
+reaches the core. D10 of the first transmit frame leaves about 630 ``tx_clk``
+cycles after the core's release, so the first frame always shows LOP, and frame 1
+can already show NORM.
+
 Desynchronizer
 --------------
 
@@ -555,7 +694,10 @@ both bus clocks run:
   once the transmit side is out of reset and sees the core out of reset, two
   ``tx_clk`` edges after the core's release. After a reset of the core alone its C1
   leaves within 10 ``tx_clk`` cycles of the core's release. The first frame
-  carries B3 = ``0x00``, E1 = F1 = 0, and VT AIS in every VT. A VT that enters NORM
+  carries B3 = ``0x00``. With ``tx_clk`` running as the core leaves reset, it also
+  carries E1 = F1 = 0, VT AIS in every VT and, from release 1.1, every VT in LOP in
+  the state report. If the transmit side leaves reset later, the first frame
+  carries the counts, the VT states and the pointers of that time. A VT that enters NORM
   sends VT AIS until its store region holds 144 new bytes, then its new pointer with
   NDF at the next V1 (within 1.2 ms of entering NORM).
 * Every DS1 channel sends ones at ``F_nom``, each on its step residue counted
