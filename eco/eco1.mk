@@ -166,3 +166,9 @@ eco1-cases: $(ECO1_NETLIST) $(SYNTH_NETLIST)
 	  grep '^FAIL' $(ECO1_CASES)/$$case.log; \
 	  echo "bad input: the cone copy failed on $$case as it must"; \
 	done
+
+# Picture of the region that the ECO touched, committed in doc/
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW)/final.def flow/picture_eco.tcl flow/settings.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/eco1_region.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture_eco.tcl 2>&1 | tee $(ECO1_FLOW)/eco1_picture.log
