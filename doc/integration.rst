@@ -11,6 +11,11 @@ own. The outer 70 um of the die are left for the seal ring. The four corners hol
 You find the behaviour at the pins, the buses and the registers in the
 Interface document.
 
+Two releases share this die. Release 1.1 is release 1.0 with a VT state report
+in the transmit frame, made as an ECO on 1.0's routed layout (ECO 1 document).
+Its pads, pins, supplies, timing budgets and procedures are those of 1.0, and
+everything below holds for both unless it names one.
+
 Pinout
 ------
 
@@ -558,6 +563,18 @@ Clocks
 
 In test mode the bus registers take the core's clock groups, and ``rx_clk`` and
 ``tx_clk`` are not used.
+
+VT state report
+---------------
+
+Release 1.1 reports the receive pointer state of every VT (NORM, LOP or AIS) in
+the line overhead bytes D4 to D10 of every transmit frame, four VTs a byte and
+two bits a VT (Interface, section VT state report). Release 1.0 sends these bytes
+as ``0x00``, and a 1.1 part never does in normal operation, so read D4 to learn
+which part is fitted. A state that holds for a frame and 11 ``tx_clk`` cycles is
+shown within that time, and a shorter one can be missed: the report gives the
+state, not a history of alarms. The first frame after a reset shows every VT in
+LOP (``0xAA``) when ``tx_clk`` runs as the core leaves reset.
 
 Reset
 -----

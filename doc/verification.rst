@@ -269,6 +269,75 @@ bench input. The uptime check failed on the sign-off's own mutant.
      - the sign-off's mutant of lane 0's window mask, bit 21 inverted
      - ``channel 0: no payload by cycle 2297190, 332544 cycles after its start``, on channels 0 to 6
 
+VT state report (release 1.1)
+-----------------------------
+
+Release 1.1's bench is 1.0's with ``eco/bench.patch`` applied in ``build/eco1/``,
+and the ECO's sign-off configuration runs it on the patched RTL. Its receive model
+takes every byte on its write edge, the ``rx_clk`` edge after the one that samples
+it, so a V2 or C1 sampled just before ``rx_clk`` stops is never seen, as the
+Interface says. The transmit monitor checks D4 to D10 of every frame of every run
+against the model's last eight states of each VT:
+
+* a field must show a state that the model held inside the Interface's window: the
+  old state up to the V2's write edge, the new one from the 11th ``tx_clk`` edge
+  after the write edge plus 0.5 us, and LOP 500.0 to 500.5 us after the write
+  edge of the last C1. Run ``packets``, whose core stalls, widens the 0.5 us by
+  its longest stall (about 0.89 us);
+* every state change must reach a report byte within 821 ``tx_clk`` cycles;
+* D11, D12 and every other unused overhead byte stay ``0x00``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - run
+   * - a VT into AIS and out again, a VT into LOP by bad pointers and back to NORM
+     - ``pointer_events``, which also asserts that an AIS field was reported
+   * - all 28 VTs into LOP by stopped receive bytes
+     - ``bist``, whose ``rx_clk`` stops just after sampling a C1, and after the restart just after sampling VT 0's first V2
+   * - each reset
+     - ``resets``: ``0xAA`` in the first frame after a pin reset, after a pin reset with ``rx_clk`` held about 600 us and after the core alone; ``0x55`` in the first frame after the transmit side leaves reset with every VT in NORM
+   * - a state change in each ``tx_clk`` phase of the report bytes
+     - ``report_phase``: two pin resets with the receive stream started 437 and 434 ``rx_clk`` cycles late give distances of 9 to 0 and 12 to 3 ``tx_clk`` cycles from a V2's write edge to its report byte over VTs 0 to 11, and the run asserts every distance from 0 to 12
+
+Each new check fails on one of the ECO configuration's faults, which the
+sign-off plants in the patched RTL and replays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - fault
+     - change
+     - fails
+   * - ``report_norm_zero``
+     - NORM sent as ``00``
+     - every run but ``scan``: ``D4 is 00: VT 0 code 00``; in ``stuffing`` also the 821-cycle bound
+   * - ``report_stale``
+     - each report byte from a register loaded a frame earlier
+     - every run but ``scan``: ``D4 is aa ... the model held NORM``
+   * - ``report_position``
+     - D10 sent in D11
+     - every run: ``transport overhead byte at row 8 column 2 is aa``
+   * - ``report_tx_reset``
+     - every VT in LOP in the first frame after any transmit-side reset
+     - ``resets``: ``D4 is aa in the first frame after the transmit side left reset alone, expected 55``
+   * - ``frame_late``
+     - the transmit FIFO reads as full for 40 ``clk`` cycles after each transmit-side release
+     - ``report_phase``: ``no change at V2 was 0 tx_clk cycles before its report byte``
+
+Not covered: a state change while ``tx_clk`` is stopped (review row T5); the
+report in BIST and scan, where the monitor is off; a 1.0 part, on which the 1.1
+bench fails by design. The 821-cycle bound was seen to fail only together with
+the field check, which already wants the new state 11 edges after the window.
+``report_phase`` rests on the workload case's frame layout and on the frame
+timing after reset. In the pin-reset sweep of ``resets`` only the last reset's
+first frame reaches rows 6 to 8, so only that one gets the ``0xAA`` check. The
+review's holds were shortened to keep the bench short: ``tx_clk`` about 170 us
+after a reset, without packets, and ``rx_clk`` about 600 us.
+
 Running the reset benches
 -------------------------
 
