@@ -172,3 +172,8 @@ eco1-cases: $(ECO1_NETLIST) $(SYNTH_NETLIST)
 eco1-picture: $(ECO1_FLOW)/final.def flow/picture_eco.tcl flow/settings.tcl
 	PICTURE_DEF=$< PICTURE_PNG=doc/eco1_region.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture_eco.tcl 2>&1 | tee $(ECO1_FLOW)/eco1_picture.log
+
+# Drop maps of release 1.1's layout, committed in doc/
+.PHONY: eco1-ir-maps
+eco1-ir-maps: eco1-layout
+	$(MAKE) --no-print-directory $(ECO1_AS_FLOW) ir-maps
