@@ -188,3 +188,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 917,796
      - ``r19_release.rst``
+   * - r20
+     - release 1.1: ECO 1 on 1.0's final layout, its whole sign-off (record missing), own checks, netlist simulations and views
+     - +0.904
+     - 0
+     - +0.083
+     - none (incremental routing of 753 nets)
+     - 0
+     - 920,988
+     - ``r20_eco1.rst``
