@@ -197,3 +197,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 920,988
      - ``r20_eco1.rst``
+   * - r21
+     - the kit's extra DRC rules on the 1.1 GDS of r20, alone: PASS in 28 min 36 s, 1,347 recommended pad-exit markers inside the kit's pad cells listed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r21_extra_rules.rst``
