@@ -18,9 +18,10 @@ The deck ran 863 rules, density among them, and found no marker in the
 project's own geometry. The 1,347 markers that the check did not count are all of
 the recommended rules Pad.fR_M2 to Pad.fR_TM2 (a metal exit of at least 7 um
 from a pad): 841 on Metal2, 118 on TopMetal2 and 97 on each of Metal3, Metal4,
-Metal5 and TopMetal1, one a pad on those four layers. They lie where the
-platform's 70 um bond pad abuts the kit's I/O cell, both cells that the layout
-places unchanged. Curing them would take a different join between bond pad and
-I/O cell on all 97 pads, a change of the pad ring that the ECO's frozen pins
-forbid. They are listed, not fixed. Release 1.0's pad ring is the same, so its
-GDS would show the same markers, but the rules were not run on it.
+Metal5 and TopMetal1, one a pad on those four layers. They are not the extra
+rules' own: the main deck reports the same 1,347 on both releases' GDS (run
+r22), so the extra rules added no marker. They lie where the platform's 70 um
+bond pad abuts the kit's I/O cell, both cells that the layout places unchanged.
+Curing them would take a different join between bond pad and I/O cell on all 97
+pads, a change of the pad ring that the ECO's frozen pins forbid. They are
+listed, not fixed. The extra rules were not run on release 1.0's GDS.
