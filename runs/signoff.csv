@@ -13,3 +13,17 @@ flatiron_vtm,setup_slack_ns,0.908929
 flatiron_vtm,synth_cells,38482
 flatiron_vtm,timed_endpoints,60625
 flatiron_vtm,wire_length_um,3.17468e+06
+flatiron_vtm_eco1,bench_step_cycles,7
+flatiron_vtm_eco1,cell_area_um2,920988
+flatiron_vtm_eco1,core_area_um2,3.87479e+06
+flatiron_vtm_eco1,die_area_um2,7.3441e+06
+flatiron_vtm_eco1,excepted_endpoints,230
+flatiron_vtm_eco1,exceptions,40
+flatiron_vtm_eco1,hold_slack_ns,0.082787
+flatiron_vtm_eco1,max_delays_ns,10
+flatiron_vtm_eco1,period_ns,10
+flatiron_vtm_eco1,power_mw,118.214
+flatiron_vtm_eco1,setup_slack_ns,0.903584
+flatiron_vtm_eco1,synth_cells,38541
+flatiron_vtm_eco1,timed_endpoints,60625
+flatiron_vtm_eco1,wire_length_um,3.23915e+06
