@@ -779,8 +779,11 @@ Open items
 ----------
 
 Release 1.0 is signed off: run r19 built commit 1ec8298 from a clean checkout,
-and both its sign-off and the release sign-off passed. A few checks were not run
-in full. None of them changes the pins, the timing or the procedures above.
+and both its sign-off and the release sign-off passed. Release 1.1 is signed off too: run r22
+built commit 9c2f0bc from a clean checkout, and both sign-offs and the release
+sign-off of the ECO configuration passed.
+A few checks were not run in full. None of them changes the pins, the timing or
+the procedures above.
 
 .. list-table::
    :header-rows: 1
@@ -789,14 +792,19 @@ in full. None of them changes the pins, the timing or the procedures above.
      - figure
      - cause
    * - run time of the chip bench
-     - 60.9 s one run after another on an idle machine, 70 to 73 s as the two sign-offs of run r19 sum them
+     - about 60 s one run after another in either release
      - The sign-off asks for 40 s, and reports the excess as a note. Run
-       ``uptime`` alone takes 21.8 s to reach 2^21 core cycles of uptime
+       ``uptime`` alone takes about 20 s to reach 2^21 core cycles of uptime
    * - the kit's extra DRC rules
-     - not run
-     - They take over an hour on this die. The main rule deck passes with no
-       marker
+     - passed on the 1.1 GDS in run r21; not run on 1.0's
+     - They take half an hour alone on this die. Both decks leave out 1,347
+       recommended pad exit markers inside the pad cells, where each bond pad
+       meets its I/O cell
    * - antenna rules at the pad cells' inputs
      - not checked
      - The kit's LEF gives no gate area for the inputs of ``sg13g2_IOPadOut30mA``
        and the bond pad, so the sign-off cannot judge the nets into them
+   * - VT state report during a stop of ``tx_clk``
+     - not tested
+     - A state that starts and ends while ``tx_clk`` is stopped can be missed,
+       as the Interface allows, and no bench run makes one

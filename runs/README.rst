@@ -206,3 +206,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      -
      - ``r21_extra_rules.rst``
+   * - r22
+     - release 1.1: ``make``, ``make views``, ``make signoff`` and the ECO's ``signoff run --release`` from a clean checkout of 9c2f0bc
+     - +0.904
+     - 0
+     - +0.083
+     - none (incremental routing of 753 nets)
+     - 0
+     - 920,988
+     - ``r22_release.rst``
