@@ -78,21 +78,22 @@ model-test:
 eco1-model-test: eco1-copy
 	python3 -m pytest -q $(ECO1_DIR)/tests/model
 
+# The bench group of configuration $(1) with $(2) jobs into build/signoff/$(3)
+bench-signoff = signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(2) --out build/signoff/$(3)
+
 bench-check:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/bench
+	$(call bench-signoff,$(TOP),12,bench)
 
 eco1-bench-check: eco1-copy
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/eco1_bench
+	$(call bench-signoff,$(TOP)_eco1,12,eco1_bench)
 
 # Both benches side by side, with their logs shown in turn
 BENCH_JOBS ?= 7
 bench-checks: eco1-copy
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
-	  --out build/signoff/bench > build/signoff/bench.log 2>&1 & release=$$!; \
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
-	  --out build/signoff/eco1_bench > build/signoff/eco1_bench.log 2>&1 & eco=$$!; \
+	$(call bench-signoff,$(TOP),$(BENCH_JOBS),bench) > build/signoff/bench.log 2>&1 & release=$$!; \
+	$(call bench-signoff,$(TOP)_eco1,$(BENCH_JOBS),eco1_bench) > build/signoff/eco1_bench.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	cat build/signoff/bench.log build/signoff/eco1_bench.log; \
