@@ -77,7 +77,8 @@
       "+test=stuffing",
       "+test=random +seed=1",
       "+test=scan",
-      "+test=uptime"
+      "+test=uptime",
+      "+test=report_phase"
     ],
     "timescale": "1ns/1ps"
   },

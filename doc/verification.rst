@@ -269,11 +269,10 @@ bench input. The uptime check failed on the sign-off's own mutant.
      - the sign-off's mutant of lane 0's window mask, bit 21 inverted
      - ``channel 0: no payload by cycle 2297190, 332544 cycles after its start``, on channels 0 to 6
 
-VT state report (release 1.1)
------------------------------
+VT state report
+---------------
 
-Release 1.1's bench is 1.0's with ``eco/bench.patch`` applied in ``build/eco1/``,
-and the ECO's sign-off configuration runs it on the patched RTL. Its receive model
+The report came in release 1.1, whose bench is the one on main. Its receive model
 takes every byte on its write edge, the ``rx_clk`` edge after the one that samples
 it, so a V2 or C1 sampled just before ``rx_clk`` stops is never seen, as the
 Interface says. The transmit monitor checks D4 to D10 of every frame of every run
@@ -302,8 +301,8 @@ against the model's last eight states of each VT:
    * - a state change in each ``tx_clk`` phase of the report bytes
      - ``report_phase``: two pin resets with the receive stream started 437 and 434 ``rx_clk`` cycles late give distances of 9 to 0 and 12 to 3 ``tx_clk`` cycles from a V2's write edge to its report byte over VTs 0 to 11, and the run asserts every distance from 0 to 12
 
-Each new check fails on one of the ECO configuration's faults, which the
-sign-off plants in the patched RTL and replays:
+Each new check fails on one of the chip configuration's faults, which the
+sign-off plants in the RTL and replays (``tests/faults/``):
 
 .. list-table::
    :header-rows: 1

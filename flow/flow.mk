@@ -100,17 +100,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/metal_fill.gds flow/fill.py
 # The project's own checks and netlist simulations run after it, each to its end,
 # and the target fails if any of them failed.
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
-# Release 1.1's ECO layout follows with the same checks, run by a second make
-# whose flow folder is the ECO's.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds eco1-layout
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) netlist-sims || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-netlist-sims || status=1; \
 	exit $$status
 
 # Pictures

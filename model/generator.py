@@ -15,6 +15,23 @@ HOLDOFF = 3
 C2_VT_STRUCTURED = 0x02
 H4_BASE = 0xFC
 
+# State report in D4 to D10, four VTs a byte with the lowest VT in bits 7:6
+REPORT_BYTES = 7
+REPORT_ROW = 5
+REPORT_CODES = {vtp.NORM: 0b01, vtp.LOP: 0b10, vtp.AIS: 0b11}
+
+
+def report_place(byte):
+    """Row and column, from 0, of report byte number byte (D4 is 0)."""
+    return REPORT_ROW + byte // 3, byte % 3
+
+
+def report_byte(states):
+    value = 0
+    for state in states:
+        value = value << 2 | REPORT_CODES[state]
+    return value
+
 
 class PointerGenerator:
     def __init__(self, region, threshold=4):
@@ -110,12 +127,16 @@ class Transmitter:
         self.previous_spe = None
         self.frame = 0
 
-    def frame_words(self, vt_ok, counters=lambda: (0, 0), advance=lambda index: None):
+    def frame_words(self, vt_ok, counters=lambda: (0, 0), advance=lambda index: None, vt_state=None):
         """One transmit frame.
 
         advance(index) is called before transmit byte number index is formed,
-        vt_ok(vt) gives the receive state and counters() the packet counts.
+        vt_ok(vt) tells whether the VT is in NORM, vt_state(vt) gives its receive
+        state for the report (NORM or LOP from vt_ok if not given) and counters()
+        the packet counts.
         """
+        if vt_state is None:
+            vt_state = lambda vt: vtp.NORM if vt_ok(vt) else vtp.LOP
         frame_number = self.frame % 4
         superframe = self.frame // 4
         spe = [0] * sts1.SPE_BYTES
@@ -138,6 +159,9 @@ class Transmitter:
                         byte = counters()[0] % 256
                     elif row == 1 and column == 2:
                         byte = counters()[1] % 256
+                    elif REPORT_ROW <= row and (row - REPORT_ROW) * 3 + column < REPORT_BYTES:
+                        first = 4 * ((row - REPORT_ROW) * 3 + column)
+                        byte = report_byte(vt_state(vt) for vt in range(first, first + 4))
                     words.append(sts1.word_value(mark, 0, byte))
                     continue
 
@@ -192,6 +216,7 @@ def simulate(rx_words, tx_frames, threshold=4, tx_ppm=0, tx_offset_cycles=0, lat
                 lambda vt: receivers[vt].state == vtp.NORM,
                 lambda: (decoder.rejected, decoder.accepted),
                 advance,
+                lambda vt: receivers[vt].state,
             )
         )
     return words, receivers, transmitter

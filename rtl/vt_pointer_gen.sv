@@ -10,6 +10,8 @@ module vt_pointer_gen (
     input  logic [7:0]      packets_good,
     input  logic [7:0]      packets_bad,
     input  logic [27:0]     vt_ok,
+    output logic [2:0]      report_index,
+    input  logic [7:0]      report_byte,
     input  logic [28*9-1:0] wr_ptr,
     input  logic [28*7-1:0] wr_phase,
     input  logic            realign_valid,
@@ -41,6 +43,7 @@ module vt_pointer_gen (
     localparam logic [9:0]  I_BITS = 10'h2AA;
     localparam logic [9:0]  D_BITS = 10'h155;
     localparam logic [1:0]  HOLDOFF = 2'd3;
+    localparam logic [3:0]  REPORT_ROW = 4'd5;
 
     typedef enum logic [1:0] {
         JUST_NONE = 2'd0,
@@ -95,6 +98,7 @@ module vt_pointer_gen (
     logic       at_after_v3;
     logic       at_mark;
     logic [7:0] at_fixed_byte;
+    logic       at_report;
 
     // Slot in progress, loaded at S_LOAD
     logic       slot_sweep;
@@ -198,10 +202,16 @@ module vt_pointer_gen (
         at_after_v3 = (frame == 2'd2) && (row == '0) && (at_group == 2'd1);
 
         // Overhead bytes
+        // D4 to D10 carry the state report: rows 5 and 6 (from 0) and the first byte of row 7
+        at_report = (row >= REPORT_ROW) && (row <= REPORT_ROW + 4'd2)
+                    && !((row == REPORT_ROW + 4'd2) && (column != 7'd0));
+        report_index = 3'(row - REPORT_ROW) * 3'd3 + 3'(column);
         at_mark = 1'b0;
         at_fixed_byte = 8'h00;
         if (!at_spe) begin
-            if ((row == 4'd0) && (column == 7'd2)) begin
+            if (at_report) begin
+                at_fixed_byte = report_byte;
+            end else if ((row == 4'd0) && (column == 7'd2)) begin
                 at_fixed_byte = 8'h01;
                 at_mark = 1'b1;
             end else if ((row == 4'd1) && (column == 7'd1)) begin

@@ -18,6 +18,8 @@ module vt_pointer_interp (
     output logic [8:0]      wr_addr,
     output logic [7:0]      wr_byte,
     output logic [27:0]     vt_ok,
+    input  logic [2:0]      report_index,
+    output logic [7:0]      report_byte,
     output logic [28*9-1:0] wr_ptr,
     output logic [28*7-1:0] wr_phase,
     output logic            realign_valid,
@@ -347,6 +349,19 @@ module vt_pointer_interp (
             vt_ok[v] = (state[v] == NORM);
             wr_ptr[v*9 +: 9] = write_addr[v];
             wr_phase[v*7 +: 7] = write_phase[v];
+        end
+    end
+
+    // Select the state report byte of VTs 4i to 4i + 3
+    // Each field is the state plus one, so that no field reads 00.
+    always_comb begin
+        report_byte = '0;
+        for (int i = 0; i < 7; i++) begin
+            if (report_index == 3'(i)) begin
+                for (int f = 0; f < 4; f++) begin
+                    report_byte[7 - 2*f -: 2] = state[4*i + f] + 2'd1;
+                end
+            end
         end
     end
 

@@ -72,6 +72,8 @@ module vtm_core #(
     logic [8:0]        wr_addr;
     logic [7:0]        wr_byte;
     logic [27:0]       vt_ok;
+    logic [2:0]        report_index;
+    logic [7:0]        report_byte;
     logic [28*9-1:0]   wr_ptr;
     logic [28*7-1:0]   wr_phase;
     logic              realign_valid;
@@ -212,6 +214,8 @@ module vtm_core #(
         .wr_addr       (wr_addr),
         .wr_byte       (wr_byte),
         .vt_ok         (vt_ok),
+        .report_index  (report_index),
+        .report_byte   (report_byte),
         .wr_ptr        (wr_ptr),
         .wr_phase      (wr_phase),
         .realign_valid (realign_valid),
@@ -253,6 +257,8 @@ module vtm_core #(
         .packets_good  (packets_good),
         .packets_bad   (packets_bad),
         .vt_ok         (vt_ok),
+        .report_index  (report_index),
+        .report_byte   (report_byte),
         .wr_ptr        (wr_ptr),
         .wr_phase      (wr_phase),
         .realign_valid (realign_valid),

@@ -141,3 +141,24 @@ registers = ["u_core.u_vt_pointer_gen.ndf_pending", "u_core.u_vt_pointer_gen.pen
              "u_core.u_vt_pointer_gen.slot_ndf", "u_core.u_vt_pointer_gen.slot_pending_valid", "u_core.u_vt_pointer_gen.slot_waiting",
              "u_core.u_vt_pointer_interp.armed", "u_core.u_vt_pointer_interp.sel_armed"]
 reason = "synthesis re-encodes these per-VT flags (waiting resets to 1 and is kept inverted on a reset-to-0 flop), which the register-by-register comparison cannot follow; the equivalence check proves the synthesized and the placed netlists equal to the RTL"
+
+# bad inputs of the bench's VT state report checks, each planted in the RTL
+[[fault]]
+patch = "tests/faults/report_norm_zero.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/report_stale.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/report_position.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/report_tx_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/frame_late.patch"
+fails = "bench:run/test=report_phase"
