@@ -322,6 +322,157 @@ its rail under the VDD ring onto the inner ring, VDD on TopMetal2 from its
 TopMetal1 rail over the VSS rail into the outer ring, fed by the VDD pad beside
 it through the pad ring's rail.
 
+Power by unit and kind in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 118.2 mW under the chip bench's workload, the sign-off's per-instance
+power of run r22 at the typical corner. ``scripts/power_breakdown.py`` splits that table
+by kind, by unit and by how often each flip-flop loads, and ``doc/power_r22.txt`` is its
+output on run r22's power table, activity and routed netlist. A cell that synthesis or the
+layout added belongs to the unit of its loads, and one whose loads lie in several units
+counts as a top-level buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - power
+   * - context macros
+     - 8
+     - 48.12 mW
+   * - flip-flops
+     - 8,080
+     - 33.36 mW
+   * - clock network (1,388 leaf drivers 15.17 mW, tree and trunks 6.39 mW)
+     - 1,735
+     - 21.58 mW
+   * - pads
+     - 97
+     - 9.33 mW
+   * - combinational logic
+     - 42,124
+     - 4.85 mW
+   * - store banks
+     - 2
+     - 0.97 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - flops mW
+     - clock mW
+     - total mW
+     - flops loading every cycle, about 1 in 7, 1 in 28 or rarer, rarely
+   * - desynchronizer lane (each of 4)
+     - 1,098
+     - 4.9
+     - 2.4
+     - 20.4 (12.0 in its macros)
+     - about 645, 362, 54, 37
+   * - pointer interpreter
+     - 1,505
+     - 5.85
+     - 3.82
+     - 9.73
+     - 52, 9, 1,444, 0
+   * - pointer generator
+     - 1,335
+     - 5.00
+     - 3.21
+     - 8.30
+     - 108, 14, 952, 261
+   * - elastic store
+     - 366
+     - 1.39
+     - 0.92
+     - 3.34 (0.97 in its banks)
+     - 224, 2, 106, 34
+   * - transmit, receive, framer, decoder, configuration, BIST control, DS1 outputs, test
+     - 482
+     - 1.57
+     - 0.79
+     - 2.47
+     - 
+   * - top-level buffers and pad ring
+     - 
+     - 
+     - 3.24
+     - 12.73
+
+A flop's load rate is the share of its cycles in which D may differ from Q: one minus
+the duty of the net that holds it through its load-enable multiplexer. An idle flop
+draws 4.33 uW, all of it at its clock pin, and its leaf of the clock tree 1.8 to 2.7 uW
+more.
+
+Saving by clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+A closed gate stops its flops' clock pins and the leaf drivers below it, so each closed
+flop saves s = 4.33 uW + its unit's leaf share (6.2 uW in the interpreter). A gate costs
+c0 = 4.14 uW in every cycle (its own clock pin, 1.49 uW, and a leaf input of the tree
+above it with its wire, 2.65 uW) and c1 = 1.49 uW in each cycle that it is open. The
+enable is the select that already drives the group's load-enable multiplexers, so the
+enable logic adds a few gates and well under 0.01 uW a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - flops
+     - open rate
+     - net saving
+   * - VT rows of the pointer interpreter
+     - 28
+     - 1,400
+     - 0.002
+     - 8.56 mW
+   * - channel state of the lanes
+     - 28
+     - 1,540
+     - 0.143
+     - 7.71 mW
+   * - VT rows of the pointer generator
+     - 28
+     - 1,120
+     - 0.028
+     - 6.57 mW
+   * - store and configuration write groups
+     - 18
+     - 154
+     - 0 to 0.033
+     - 0.92 mW
+   * - all
+     - 102
+     - 4,214
+     - 
+     - 23.8 mW
+
+The expected total is 94.5 mW, from 92.1 mW (each group at its median rate, and the
+leaves below closed gates taken off the running tree) to 97.6 mW (each group at its
+busiest flop's rate). The generator's rows open more often than the interpreter's
+because their read addresses follow the write pointers while a VT is out of NORM,
+which the workload's start holds for a while.
+
+A gate over n flops with open rate r pays for itself when n (1 - r) s >= c0 + r c1.
+With s = 6.2 uW that is one flop at r = 0 and two at r = 1/2, and nine at r = 0.9. Power
+therefore never sets the smallest group. Area does (a gate is 30.8 um2, half a flop),
+together with the enable's setup at the gate and a further tree level, so the rule is a
+group of at least 8 flops that loads at most one cycle in 7.
+
+The sign-off books an idle flop's clock pin at the sum of the Liberty's conditioned and
+unconditioned internal power groups (2.08 and 2.12 uW). A one-flop netlist in the same
+analysis gave 4.80 uW, and 2.59 uW with the unconditioned group taken out of a copy of
+the Liberty. If the pin were counted once, the baseline would be about 100 mW and the
+saving about 15 mW. The target is the sign-off's figure, so the estimate uses its
+counting.
+
+The ten memory BIST engines hold 678 flops that clock in every cycle but change only in
+BIST. Gating them would save about 4.2 mW more, but the plan keeps them ungated.
+
 Reset
 -----
 
