@@ -7,7 +7,10 @@ Rows S5 and S6 were found by the reference model, and row S7 when the test
 plan's reset cases were read against the reset pin's behaviour. Rows T1 to T9
 come from the review of the VT state report of release 1.1, held on its draft
 specification before its RTL, with the requirements, the plan and the change as
-the only input. Each finding below gives the
+the only input. Rows P1 to P5 come from the review of the plan's release 1.2
+section, and rows G1 to G13 from the team's own review of the clock gating
+change, held before its RTL by one reviewer with the requirements, the plan and
+the change as the only input, working concrete cases through it. Each finding below gives the
 case that fails, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
@@ -145,3 +148,93 @@ for none, and the test or run that covers it.
      - medium
      - The interpreter selects the report byte by a 3-bit index from the generator, so 11 nets cross, and no register is added.
      - The ECO's sign-off: setup and hold on the new paths, routing, LVS, and the equivalence of the ECO netlist with the patched RTL.
+   * - P1
+     - tx_clk stops with ``rst_n`` high. The transmit FIFO fills, generation pauses and no generator VT slot comes. After a frame every read pointer must follow its write pointer, but a gate opened only by the VT slot stays shut, the pointers freeze, the writer laps them after about 10.7 frames and generation restarts from stale pointers without NDF.
+     - high
+     - Each gate's enable is the OR of every condition under which any of its registers loads in 1.1's RTL, not a fixed list. The generator's follow runs through the row's commit, which the sweep drives while the transmit side is held, so the row enable is its VT's commit, its realignment and ``!vt_ok``.
+     - Bench runs ``tx_stop`` and ``resets`` on the RTL and netlists, and ``make gating-check`` with its fault.
+   * - P2
+     - The gate's enable checks carry no condition on the test enable. A slot decode in group 0 feeding a gate in group 1 sees the gate's clock at least 2.9 ns later at the fast corner, a hold miss of about 2.5 ns, and 8.3 ns from three groups back.
+     - high
+     - The enable checks are timed in func, bist and capture. In shift they are disabled as the scan flip-flops' D pins are, since the test enable holds every gate open.
+     - The sign-off's slack and exceptions checks in every mode.
+   * - P3
+     - The draft order's 95 mW disagreed with the locked 100 mW, so a 97 mW result would pass sign-off and fail the order.
+     - medium
+     - The requirement is the locked 100 mW. The expected figure is derived again from 1.1's per-instance power: 94.5 mW, from 92.1 to 97.6 mW (plan, section Power).
+     - The sign-off's goals check on ``power_mw``.
+   * - P4
+     - The draft order moved the open items to the locked ``tb/pending``, against the requirements' ``signoff/pending``.
+     - medium
+     - The project keeps ``signoff/pending`` and has no ``tb/pending``. The locked list's one row ``*`` lets it list any item.
+     - The sign-off's lock check.
+   * - P5
+     - With a term left out of a gate's enable, netlist equivalence compares two gated designs with the same fault, static timing passes, and the locked bench has no new case.
+     - high
+     - A check in CI proves 1.2's RTL equal to 1.1's with each gate taken as a load enable of its registers, register by register.
+     - ``make gating-check`` in CI, and its fault in the sign-off.
+   * - G1
+     - A bounded proof from reset never sets the rare terms: the follow needs a transmit FIFO full for a frame (12,500 cycles), the end of a preset window 4,096 to 16.8 million cycles, and a destuffer read held by the arbiter returns outside the channel's slot. A gate without such a term passes.
+     - high
+     - The completeness check compares every register's next-state function over all states, registers paired one to one, so it needs no reachability.
+     - ``make gating-check`` and its fault, which drops a generator row's follow term.
+   * - G2
+     - A gate's clock arrives before its registers' by the gate and its buffers, so an enable has less time than the registers' D paths. A data-dependent term such as the accumulator carry would put the loop's critical path into an enable.
+     - medium
+     - Each enable is built from registered slot decodes and control flags of its own unit (the interpreter's selected VT, the generator's commit and realignment, the lanes' E1 slot, pop and window edge). Data-dependent qualifiers stay in the registers' own load enables. An enable may be wider than the loads, never narrower.
+     - The sign-off's slack check on the gate enable pins in func, bist and capture at every corner.
+   * - G3
+     - The plan's range of 92 to 95 mW does not follow from its own parts (94.7 to 95.7 mW), and leaves out the gates' count and the enable logic.
+     - medium
+     - The estimate is derived again by group with the gate count and costs (102 gates, 0.43 mW) and a measured open rate for each group: 94.5 mW, from 92.1 to 97.6 mW.
+     - The sign-off's power check on 1.2's layout, with the before-and-after table by unit and kind.
+   * - G4
+     - A gated branch carries the gate and at least one buffer, so the tree grows toward the 3.5 ns insertion limit, and a tree balanced at the slow corner can exceed 0.6 ns of skew at the fast one.
+     - medium
+     - Each gate is placed at the centre of its registers and gets its own tree, and the gate's clock input taps its group's tree where its arrival plus the gated branch's delay comes nearest the group's mean.
+     - ``make checks``: skew per group and in func, insertion, separation and DS1 pair skew at the slow and fast corners.
+   * - G5
+     - Below a gate the leaves serve only its registers, so a chain ordered by location crosses between gated and ungated leaves many times, and each crossing is a shift hold path.
+     - medium
+     - Chains keep their stitching by location and leaf, and hold repair in shift is counted in the hold buffer share.
+     - The hold buffer share under 8%, the chain balance check and the scan shift simulation of the final netlist.
+   * - G6
+     - Each register keeps its own load enable behind its gate. A mutant that widens a gate's enable changes only power, and one that forces an own enable to 1 is hidden by the closed gate, so the locked bench cannot kill either.
+     - medium
+     - The own enables are kept, as the change requires, since they make an extra edge harmless. A survivor that the locked bench cannot catch is listed with that reason.
+     - The sign-off's mutant run on the new RTL.
+   * - G7
+     - The test enable pins are timed in no mode, since ``scan_en`` is held by case analysis in shift and capture. A gate that sees the test enable late on capture to shift misses the first shift pulse.
+     - low
+     - No change. The test enable and the scan flip-flops' scan enable pins share this gap, as in release 1.0. ``scan_en`` changes 30 ns after the edge and the next edge comes 10 ns later.
+     - Not covered by timing. The scan shift simulation on the final netlist enters shift from capture.
+   * - G8
+     - An enable term from another domain, such as the transmit side's reset release, could make a gate's latch metastable.
+     - low
+     - Every enable term is a core-domain register or decode. The transmit side's state reaches the generator only through its synchronizers.
+     - The sign-off's crossings check.
+   * - G9
+     - The plan names BIST writes as an enable term but no gated register that BIST loads.
+     - low
+     - The BIST engines and ``mbist_ctrl`` are ungated. The lanes' and the store's stall holds their gated registers, and a gate opens in BIST only for the loads of 1.1's RTL.
+     - Bench run ``bist`` on the RTL and netlists, and the BIST simulation of the final netlist.
+   * - G10
+     - Gates in the bus clock domains would save about 2 uW each and might sit ahead of the test clock multiplexer, and a configuration word whose fields lie in several shift groups cannot have one gate.
+     - low
+     - No gate in the ``rx_clk`` or ``tx_clk`` domain. A gate's registers lie in its unit, which runs on one group clock.
+     - The scan stitch, which fails on a flop reached by two groups.
+   * - G11
+     - If the gate's simulation model drove the gated clock through a non-blocking assignment, a gated register could take the new value of an ungated one on the same edge.
+     - low
+     - The wrapper instantiates the kit's cell, which the bench simulates from its Liberty function as a latch open while the clock is low and a continuous AND, with no delay.
+     - The locked bench on the RTL and on both netlists.
+   * - G12
+     - The plan's IR derivation rests on an 80 mW load, while 1.1 measured 118.2 mW.
+     - low
+     - The Power section takes the load from the sign-off's measured figures.
+     - The IR maps of both loads from 1.2's sign-off run.
+   * - G13
+     - Review rows P1 to P5 were not in the plan.
+     - low
+     - They are in this table.
+     - None beyond the document.
