@@ -3,6 +3,7 @@
 module config_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        cfg_write,
     input  logic [7:0]  cfg_addr,
     input  logic [7:0]  cfg_data,
@@ -26,6 +27,12 @@ module config_regs (
 
     logic [4:0] window_value;
     logic [4:0] threshold_value;
+    logic       channel_load;
+    logic       gain_load;
+    logic       window_load;
+    logic       channel_clk;
+    logic       gain_clk;
+    logic       window_clk;
 
     // Clamp on write
     // The fields are stored already clamped, so the core sees only legal values.
@@ -39,22 +46,72 @@ module config_regs (
         threshold_value = (cfg_data[4:0] == '0) ? 5'd1 : cfg_data[4:0];
     end
 
-    // Write the addressed register
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open each group on its writes and in reset
+    // A reset that is already low when a simulation starts brings no falling edge,
+    // and registers behind a closed gate would keep their start values.
+    always_comb begin
+        channel_load = !rst_n || (cfg_write && (cfg_addr == ADDR_CH_ENABLE0 || cfg_addr == ADDR_CH_ENABLE1
+                                                 || cfg_addr == ADDR_CH_ENABLE2 || cfg_addr == ADDR_CH_ENABLE3));
+        gain_load = !rst_n || (cfg_write && cfg_addr == ADDR_LOOP_GAIN);
+        window_load = !rst_n || (cfg_write && (cfg_addr == ADDR_PRESET_WINDOW || cfg_addr == ADDR_GEN_THRESHOLD));
+    end
+
+    // Gate each group's clock
+    // The window and the threshold have five bits each, so they share one gate.
+    clock_gate u_channel_gate (
+        .clk         (clk),
+        .enable      (channel_load),
+        .test_enable (test_enable),
+        .gated_clk   (channel_clk)
+    );
+
+    clock_gate u_gain_gate (
+        .clk         (clk),
+        .enable      (gain_load),
+        .test_enable (test_enable),
+        .gated_clk   (gain_clk)
+    );
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_load),
+        .test_enable (test_enable),
+        .gated_clk   (window_clk)
+    );
+
+    // Write the channel enables
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             ch_enable <= '1;
-            preset_window <= 5'd17;
-            gain_kp <= 4'd12;
-            gain_ki <= 4'd0;
-            gen_threshold <= 5'd4;
         end else if (cfg_write) begin
             case (cfg_addr)
                 ADDR_CH_ENABLE0: ch_enable[7:0] <= cfg_data;
                 ADDR_CH_ENABLE1: ch_enable[15:8] <= cfg_data;
                 ADDR_CH_ENABLE2: ch_enable[23:16] <= cfg_data;
                 ADDR_CH_ENABLE3: ch_enable[27:24] <= cfg_data[3:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Write the loop gains
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_kp <= 4'd12;
+            gain_ki <= 4'd0;
+        end else if (cfg_write && cfg_addr == ADDR_LOOP_GAIN) begin
+            {gain_ki, gain_kp} <= cfg_data;
+        end
+    end
+
+    // Write the preset window and the generator threshold
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            preset_window <= 5'd17;
+            gen_threshold <= 5'd4;
+        end else if (cfg_write) begin
+            case (cfg_addr)
                 ADDR_PRESET_WINDOW: preset_window <= window_value;
-                ADDR_LOOP_GAIN: {gain_ki, gain_kp} <= cfg_data;
                 ADDR_GEN_THRESHOLD: gen_threshold <= threshold_value;
                 default: ;
             endcase

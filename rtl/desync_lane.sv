@@ -8,6 +8,7 @@ module desync_lane #(
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           test_enable,
     input  logic                           bist_stall,
     input  logic [CHANNELS_PER_LANE-1:0]   ch_enable,
     input  logic [4:0]                     preset_window,
@@ -67,6 +68,8 @@ module desync_lane #(
     logic [CHANNELS-1:0]   channel_sample;
     logic [CHANNELS-1:0]   channel_pop;
     logic [CHANNELS-1:0]   channel_realign;
+    logic [CHANNELS-1:0]   channel_load;
+    logic [CHANNELS-1:0]   channel_clk;
 
     // Sampled channel
     logic                  sampled_enable;
@@ -240,10 +243,26 @@ module desync_lane #(
         end
     end
 
+    // Enable each channel's clock
+    // Every preset window boundary opens all channels, since it moves a waiting
+    // or counting channel on without a step of its own.
+    always_comb begin
+        for (int k = 0; k < CHANNELS; k++) begin
+            channel_load[k] = channel_sample[k] || channel_pop[k] || channel_realign[k] || window_edge;
+        end
+    end
+
     // Channel registers
     for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
+        clock_gate u_channel_gate (
+            .clk         (clk),
+            .enable      (channel_load[k]),
+            .test_enable (test_enable),
+            .gated_clk   (channel_clk[k])
+        );
+
         destuffer_channel u_channel (
-            .clk                  (clk),
+            .clk                  (channel_clk[k]),
             .rst_n                (rst_n),
             .sample               (channel_sample[k]),
             .window_edge          (window_edge),

@@ -5,6 +5,7 @@ module elastic_store #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
     input  logic                   bist_stall,
     input  logic                   wr_valid,
     input  logic [4:0]             wr_vt,
@@ -50,6 +51,9 @@ module elastic_store #(
     read_tag_t             tag_read [2];
     read_tag_t             tag_data [2];
     logic                  write_now;
+    logic [1:0]            write_clk;
+    logic [1:0]            read_clk;
+    logic                  return_clk;
 
     // Find the word of a VT byte in its bank
     function automatic logic [9:0] store_word(input logic [4:0] vt, input logic [6:0] word_in_region);
@@ -86,10 +90,28 @@ module elastic_store #(
     // The grant is registered, so a requester still shows its served request in the
     // grant cycle and is left out of that cycle's round.
     for (genvar b = 0; b < 2; b++) begin : gen_bank
+        // Gate the bank's write and read address registers
+        // The arbiter's last grant loads with the read address, so it takes the
+        // read clock too. Both gates open in reset, since a reset that is already low
+        // when a simulation starts brings no falling edge.
+        clock_gate u_write_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (write_now && (write_bank == b[0]))),
+            .test_enable (test_enable),
+            .gated_clk   (write_clk[b])
+        );
+
+        clock_gate u_read_gate (
+            .clk         (clk),
+            .enable      (!rst_n || grant_valid[b]),
+            .test_enable (test_enable),
+            .gated_clk   (read_clk[b])
+        );
+
         store_arbiter #(
             .REQUESTERS (REQUESTERS)
         ) u_arbiter (
-            .clk         (clk),
+            .clk         (read_clk[b]),
             .rst_n       (rst_n),
             .request     (bank_request[b]),
             .collide     (collide),
@@ -113,6 +135,8 @@ module elastic_store #(
 
         store_bank u_bank (
             .clk          (clk),
+            .write_clk    (write_clk[b]),
+            .read_clk     (read_clk[b]),
             .rst_n        (rst_n),
             .write_enable (write_now && (write_bank == b[0])),
             .write_word   (write_word),
@@ -145,12 +169,11 @@ module elastic_store #(
         end
     end
 
-    // Return each byte three cycles after its grant
+    // Register the grants and the byte strobes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_gnt <= '0;
             rd_valid <= '0;
-            rd_data <= '0;
         end else begin
             rd_gnt <= bank_grant[0] | bank_grant[1];
             for (int r = 0; r < REQUESTERS; r++) begin
@@ -158,6 +181,28 @@ module elastic_store #(
                 for (int b = 0; b < 2; b++) begin
                     if (tag_data[b].valid && (tag_data[b].requester == INDEX_BITS'(r))) begin
                         rd_valid[r] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    // Gate the read data on a byte from either bank and in reset
+    clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (!rst_n || tag_data[0].valid || tag_data[1].valid),
+        .test_enable (test_enable),
+        .gated_clk   (return_clk)
+    );
+
+    // Return each byte three cycles after its grant
+    always_ff @(posedge return_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_data <= '0;
+        end else begin
+            for (int r = 0; r < REQUESTERS; r++) begin
+                for (int b = 0; b < 2; b++) begin
+                    if (tag_data[b].valid && (tag_data[b].requester == INDEX_BITS'(r))) begin
                         rd_data[r*8 +: 8] <= bank_data[b][tag_data[b].lane*8 +: 8];
                     end
                 end

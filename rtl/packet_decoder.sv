@@ -3,6 +3,7 @@
 module packet_decoder (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_enable,
     input  logic       f1_valid,
     input  logic [7:0] f1_byte,
     output logic       cfg_write,
@@ -31,6 +32,7 @@ module packet_decoder (
     logic [GAP_BITS:0] gap;
     logic              gap_expired;
     logic [7:0]        expected_crc;
+    logic              packet_clk;
 
     // CRC-8, x^8 + x^2 + x + 1, MSB first, from 0
     function automatic logic [7:0] crc8(input logic [7:0] crc_in, input logic [7:0] value);
@@ -56,8 +58,19 @@ module packet_decoder (
         end
     end
 
+    // Gate the packet registers
+    // They load only on an F1 byte, apart from the fall back to HUNT once the gap has
+    // run out, so both open the gate. Reset opens it too, since a reset that is
+    // already low when a simulation starts brings no falling edge.
+    clock_gate u_packet_gate (
+        .clk         (clk),
+        .enable      (!rst_n || f1_valid || gap_expired),
+        .test_enable (test_enable),
+        .gated_clk   (packet_clk)
+    );
+
     // Walk through the packet bytes
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge packet_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= HUNT;
             packet_addr <= '0;
@@ -86,25 +99,34 @@ module packet_decoder (
         end
     end
 
-    // Judge the CRC byte
+    // Raise the write for one cycle on a good CRC byte
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_write <= 1'b0;
-            cfg_addr <= '0;
-            cfg_data <= '0;
-            packets_good <= '0;
-            packets_bad <= '0;
         end else begin
             cfg_write <= 1'b0;
             if (f1_valid && state == CHECK) begin
                 if (f1_byte == expected_crc) begin
                     cfg_write <= 1'b1;
-                    cfg_addr <= packet_addr;
-                    cfg_data <= packet_data;
-                    packets_good <= packets_good + 1'b1;
-                end else begin
-                    packets_bad <= packets_bad + 1'b1;
                 end
+            end
+        end
+    end
+
+    // Judge the CRC byte
+    always_ff @(posedge packet_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_addr <= '0;
+            cfg_data <= '0;
+            packets_good <= '0;
+            packets_bad <= '0;
+        end else if (f1_valid && state == CHECK) begin
+            if (f1_byte == expected_crc) begin
+                cfg_addr <= packet_addr;
+                cfg_data <= packet_data;
+                packets_good <= packets_good + 1'b1;
+            end else begin
+                packets_bad <= packets_bad + 1'b1;
             end
         end
     end

@@ -8,6 +8,7 @@ module rx_bus_if (
     input  logic       rx_c1j1v1,
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_enable,
     output logic       rx_valid,
     output logic [7:0] rx_byte,
     output logic       rx_byte_spe,
@@ -34,6 +35,7 @@ module rx_bus_if (
     logic               empty;
     logic               push;
     logic               pop;
+    logic               byte_clk;
 
     // Follow the other side's reset
     // Each flag drops at once when the other side enters reset and rises two own
@@ -126,14 +128,28 @@ module rx_bus_if (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_valid <= 1'b0;
+        end else begin
+            rx_valid <= pop;
+        end
+    end
+
+    // Gate the byte register on each read and in reset
+    // A reset that is already low when a simulation starts brings no falling edge, so
+    // the register takes its reset on the gated clock.
+    clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (!rst_n || pop),
+        .test_enable (test_enable),
+        .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rx_byte <= '0;
             rx_byte_spe <= 1'b0;
             rx_byte_mark <= 1'b0;
-        end else begin
-            rx_valid <= pop;
-            if (pop) begin
-                {rx_byte_mark, rx_byte_spe, rx_byte} <= fifo_word[rd_bin[ADDR_BITS-1:0]];
-            end
+        end else if (pop) begin
+            {rx_byte_mark, rx_byte_spe, rx_byte} <= fifo_word[rd_bin[ADDR_BITS-1:0]];
         end
     end
 

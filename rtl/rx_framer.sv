@@ -3,6 +3,7 @@
 module rx_framer (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_enable,
     input  logic       rx_valid,
     input  logic [7:0] rx_byte,
     input  logic       rx_byte_spe,
@@ -42,6 +43,7 @@ module rx_framer (
     logic        is_v1_marker;
     logic        is_vt_column;
     logic [1:0]  current_frame;
+    logic        byte_clk;
 
     // Classify the byte
     always_comb begin
@@ -53,8 +55,19 @@ module rx_framer (
         current_frame = is_v1_marker ? 2'd0 : frame_number;
     end
 
+    // Gate the registers that follow the byte stream
+    // Losing the receive frame clears the found and armed flags without a byte, so
+    // !rx_live opens the gate as well. Reset opens it too, since a reset that is
+    // already low when a simulation starts brings no falling edge.
+    clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (!rst_n || rx_valid || !rx_live),
+        .test_enable (test_enable),
+        .gated_clk   (byte_clk)
+    );
+
     // Count transport overhead bytes from C1
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge byte_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_index <= '0;
             frame_found <= 1'b0;
@@ -79,7 +92,7 @@ module rx_framer (
     // Walk the SPE from J1
     // The column and row hold the position of the next SPE byte. After 783 bytes
     // without a new J1 the walk stops, so a lost J1 writes nothing.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge byte_clk or negedge rst_n) begin
         if (!rst_n) begin
             spe_active <= 1'b0;
             spe_column <= '0;
@@ -111,7 +124,7 @@ module rx_framer (
 
     // Number the frames of the VT superframe
     // The V1 marker restarts the count, so a superframe that moves is followed at once.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge byte_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_number <= '0;
             superframe_found <= 1'b0;
@@ -140,22 +153,29 @@ module rx_framer (
         end
     end
 
-    // Register the outputs
+    // Register the strobes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_start <= 1'b0;
             f1_valid <= 1'b0;
-            f1_byte <= '0;
             vt_valid <= 1'b0;
+        end else begin
+            frame_start <= is_c1;
+            f1_valid <= rx_valid && !is_c1 && frame_found && (frame_index == F1_INDEX);
+            vt_valid <= is_spe_byte && is_vt_column && (superframe_found || is_v1_marker);
+        end
+    end
+
+    // Register the byte and its position
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            f1_byte <= '0;
             vt_index <= '0;
             vt_row <= '0;
             vt_frame <= '0;
             vt_first <= 1'b0;
             vt_byte <= '0;
         end else begin
-            frame_start <= is_c1;
-            f1_valid <= rx_valid && !is_c1 && frame_found && (frame_index == F1_INDEX);
-            vt_valid <= is_spe_byte && is_vt_column && (superframe_found || is_v1_marker);
             if (rx_valid) begin
                 f1_byte <= rx_byte;
                 vt_byte <= rx_byte;

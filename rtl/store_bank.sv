@@ -2,6 +2,8 @@
 
 module store_bank (
     input  logic        clk,
+    input  logic        write_clk,
+    input  logic        read_clk,
     input  logic        rst_n,
     input  logic        write_enable,
     input  logic [9:0]  write_word,
@@ -39,26 +41,36 @@ module store_bank (
     logic [31:0] b_bist_din;
     logic [31:0] b_bist_bm;
 
-    // Register the port pins
+    // Register the port enables
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             a_men <= 1'b0;
-            a_addr <= '0;
-            a_byte <= '0;
-            a_lanes <= '0;
             b_men <= 1'b0;
-            b_addr <= '0;
         end else begin
             a_men <= write_enable;
             b_men <= read_enable;
-            if (write_enable) begin
-                a_addr <= write_word;
-                a_byte <= write_byte;
-                a_lanes <= write_lanes;
-            end
-            if (read_enable) begin
-                b_addr <= read_word;
-            end
+        end
+    end
+
+    // Register the write address and byte
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_addr <= '0;
+            a_byte <= '0;
+            a_lanes <= '0;
+        end else if (write_enable) begin
+            a_addr <= write_word;
+            a_byte <= write_byte;
+            a_lanes <= write_lanes;
+        end
+    end
+
+    // Register the read address
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_addr <= '0;
+        end else if (read_enable) begin
+            b_addr <= read_word;
         end
     end
 

@@ -3,6 +3,7 @@
 module tx_bus_if (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_enable,
     input  logic       tx_push,
     input  logic [9:0] tx_word,
     output logic       tx_full,
@@ -36,6 +37,7 @@ module tx_bus_if (
     logic               empty;
     logic               push;
     logic               pop;
+    logic               fifo_clk;
     logic [9:0]         bus_word;
     logic [9:0]         pin_word;
 
@@ -95,7 +97,15 @@ module tx_bus_if (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the FIFO words on each push
+    clock_gate u_fifo_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (test_enable),
+        .gated_clk   (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
         if (push) begin
             fifo_word[wr_bin[ADDR_BITS-1:0]] <= tx_word;
         end

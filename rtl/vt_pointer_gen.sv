@@ -3,6 +3,7 @@
 module vt_pointer_gen (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
     input  logic            rx_live,
     input  logic            tx_full,
     input  logic            tx_side_reset,
@@ -61,6 +62,9 @@ module vt_pointer_gen (
     } step_t;
 
     // Per-VT state
+    // Each row loads on its own gated clock. Lint judges clocking by whole arrays,
+    // so it is waived for these.
+    /* verilator lint_off MULTIDRIVEN */
     logic [8:0] read_addr [VTS];
     logic [6:0] read_phase [VTS];
     logic       waiting [VTS];
@@ -70,6 +74,7 @@ module vt_pointer_gen (
     logic [1:0] holdoff [VTS];
     just_t      sf_just [VTS];
     logic [7:0] v2_byte [VTS];
+    /* verilator lint_on MULTIDRIVEN */
 
     // Frame position and path parity
     logic [3:0] row;
@@ -166,6 +171,12 @@ module vt_pointer_gen (
     logic [7:0] commit_v2_byte;
     logic       commit;
     logic       abandon;
+
+    // Row clocks
+    logic [VTS-1:0] row_commit;
+    logic [VTS-1:0] row_realign;
+    logic [VTS-1:0] row_enable;
+    logic [VTS-1:0] row_clk;
 
     // Hold generation while the transmit side is stopped
     assign hold = tx_side_reset || (full_count == FULL_CYCLES);
@@ -520,9 +531,25 @@ module vt_pointer_gen (
     // Outside NORM the read address follows the write address, so the reader starts
     // on the first byte written in NORM and never on a stale one. A realignment that
     // arrived after S_LOAD stands over the commit of the slot.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int v = 0; v < VTS; v++) begin
+    for (genvar v = 0; v < VTS; v++) begin : gen_row
+        // Open the row on its slot, its realignment and outside NORM
+        // A row outside NORM stays open every cycle, since its read address follows
+        // the write address. The sweep while held commits through the slot term.
+        assign row_commit[v] = commit && slot_vt && (slot_index == 5'(v));
+        assign row_realign[v] = realign_valid && (realign_vt == 5'(v));
+        assign row_enable[v] = !vt_ok[v] || row_commit[v] || row_realign[v];
+
+        // Gate the row clock
+        clock_gate u_row_gate (
+            .clk         (clk),
+            .enable      (row_enable[v]),
+            .test_enable (test_enable),
+            .gated_clk   (row_clk[v])
+        );
+
+        // Load the row
+        always_ff @(posedge row_clk[v] or negedge rst_n) begin
+            if (!rst_n) begin
                 read_addr[v] <= '0;
                 read_phase[v] <= '0;
                 waiting[v] <= 1'b1;
@@ -532,14 +559,12 @@ module vt_pointer_gen (
                 holdoff[v] <= '0;
                 sf_just[v] <= JUST_NONE;
                 v2_byte[v] <= '0;
-            end
-        end else begin
-            for (int v = 0; v < VTS; v++) begin
+            end else begin
                 if (!vt_ok[v]) begin
                     read_addr[v] <= wr_ptr[v*9 +: 9];
                     waiting[v] <= 1'b1;
                     pending_valid[v] <= 1'b0;
-                end else if (commit && slot_vt && (slot_index == 5'(v)) && !slot_dropped) begin
+                end else if (row_commit[v] && !slot_dropped) begin
                     read_addr[v] <= commit_rd_addr;
                     read_phase[v] <= commit_rd_phase;
                     waiting[v] <= commit_waiting;
@@ -548,14 +573,14 @@ module vt_pointer_gen (
                     end
                 end
 
-                if (commit && slot_vt && (slot_index == 5'(v))) begin
+                if (row_commit[v]) begin
                     ndf_pending[v] <= commit_ndf;
                     holdoff[v] <= commit_holdoff;
                     sf_just[v] <= commit_just;
                     v2_byte[v] <= commit_v2_byte;
                 end
 
-                if (realign_valid && (realign_vt == 5'(v))) begin
+                if (row_realign[v]) begin
                     pending_valid[v] <= 1'b1;
                     pending_addr[v] <= realign_addr;
                 end

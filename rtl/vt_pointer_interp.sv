@@ -3,6 +3,7 @@
 module vt_pointer_interp (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            test_enable,
     input  logic            rx_live,
     input  logic            vt_valid,
     input  logic [4:0]      vt_index,
@@ -48,6 +49,9 @@ module vt_pointer_interp (
     } just_t;
 
     // Per-VT state
+    // Each row loads on its own gated clock. Lint judges clocking by whole arrays,
+    // so it is waived for these.
+    /* verilator lint_off MULTIDRIVEN */
     vt_state_t  state [VTS];
     logic [6:0] pointer [VTS];
     logic [7:0] v1_byte [VTS];
@@ -59,6 +63,7 @@ module vt_pointer_interp (
     logic [6:0] write_phase [VTS];
     logic       armed [VTS];
     just_t      just [VTS];
+    /* verilator lint_on MULTIDRIVEN */
 
     // Selected VT, one stage after the framer
     logic       sel_valid;
@@ -91,6 +96,11 @@ module vt_pointer_interp (
     just_t      next_just;
     logic       write_byte;
     logic       realign_now;
+
+    // Row clocks
+    logic [VTS-1:0] row_select;
+    logic [VTS-1:0] row_enable;
+    logic [VTS-1:0] row_clk;
 
     // Pointer word fields
     logic [15:0] word;
@@ -279,9 +289,22 @@ module vt_pointer_interp (
     // Write back the selected VT
     // Bytes of one VT are at least 28 bytes apart, so a write-back never meets a
     // selection of the same VT. A stopped receive frame drives every VT to LOP.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int v = 0; v < VTS; v++) begin
+    for (genvar v = 0; v < VTS; v++) begin : gen_row
+        // Open the row on its selection and on the clear of a stopped frame
+        assign row_select[v] = sel_valid && (sel_vt == 5'(v));
+        assign row_enable[v] = !rx_live || row_select[v];
+
+        // Gate the row clock
+        clock_gate u_row_gate (
+            .clk         (clk),
+            .enable      (row_enable[v]),
+            .test_enable (test_enable),
+            .gated_clk   (row_clk[v])
+        );
+
+        // Load the row
+        always_ff @(posedge row_clk[v] or negedge rst_n) begin
+            if (!rst_n) begin
                 state[v] <= LOP;
                 pointer[v] <= '0;
                 v1_byte[v] <= '0;
@@ -293,28 +316,24 @@ module vt_pointer_interp (
                 write_phase[v] <= '0;
                 armed[v] <= 1'b0;
                 just[v] <= JUST_NONE;
-            end
-        end else begin
-            for (int v = 0; v < VTS; v++) begin
-                if (!rx_live) begin
-                    state[v] <= LOP;
-                    candidate_count[v] <= '0;
-                    invalid_count[v] <= '0;
-                    ais_count[v] <= '0;
-                end else if (sel_valid && (sel_vt == 5'(v))) begin
-                    state[v] <= next_state;
-                    pointer[v] <= next_pointer;
-                    candidate[v] <= next_candidate;
-                    candidate_count[v] <= next_candidate_count;
-                    invalid_count[v] <= next_invalid_count;
-                    ais_count[v] <= next_ais_count;
-                    write_addr[v] <= next_write_addr;
-                    write_phase[v] <= next_write_phase;
-                    armed[v] <= next_armed;
-                    just[v] <= next_just;
-                    if (is_v1) begin
-                        v1_byte[v] <= sel_byte;
-                    end
+            end else if (!rx_live) begin
+                state[v] <= LOP;
+                candidate_count[v] <= '0;
+                invalid_count[v] <= '0;
+                ais_count[v] <= '0;
+            end else if (row_select[v]) begin
+                state[v] <= next_state;
+                pointer[v] <= next_pointer;
+                candidate[v] <= next_candidate;
+                candidate_count[v] <= next_candidate_count;
+                invalid_count[v] <= next_invalid_count;
+                ais_count[v] <= next_ais_count;
+                write_addr[v] <= next_write_addr;
+                write_phase[v] <= next_write_phase;
+                armed[v] <= next_armed;
+                just[v] <= next_just;
+                if (is_v1) begin
+                    v1_byte[v] <= sel_byte;
                 end
             end
         end

@@ -147,6 +147,7 @@ module vtm_core #(
         .rx_c1j1v1    (rx_c1j1v1),
         .clk          (clk_group[0]),
         .rst_n        (rst_core_n),
+        .test_enable  (shift_mode),
         .rx_valid     (rx_valid),
         .rx_byte      (rx_byte),
         .rx_byte_spe  (rx_byte_spe),
@@ -156,6 +157,7 @@ module vtm_core #(
     rx_framer u_rx_framer (
         .clk          (clk_group[0]),
         .rst_n        (rst_core_n),
+        .test_enable  (shift_mode),
         .rx_valid     (rx_valid),
         .rx_byte      (rx_byte),
         .rx_byte_spe  (rx_byte_spe),
@@ -176,6 +178,7 @@ module vtm_core #(
     packet_decoder u_packet_decoder (
         .clk          (clk_group[0]),
         .rst_n        (rst_core_n),
+        .test_enable  (shift_mode),
         .f1_valid     (f1_valid),
         .f1_byte      (f1_byte),
         .cfg_write    (cfg_write),
@@ -188,6 +191,7 @@ module vtm_core #(
     config_regs u_config_regs (
         .clk           (clk_group[0]),
         .rst_n         (rst_core_n),
+        .test_enable   (shift_mode),
         .cfg_write     (cfg_write),
         .cfg_addr      (cfg_addr),
         .cfg_data      (cfg_data),
@@ -202,6 +206,7 @@ module vtm_core #(
     vt_pointer_interp u_vt_pointer_interp (
         .clk           (clk_group[1]),
         .rst_n         (rst_core_n),
+        .test_enable   (shift_mode),
         .rx_live       (rx_live),
         .vt_valid      (vt_valid),
         .vt_index      (vt_index),
@@ -229,6 +234,7 @@ module vtm_core #(
     ) u_elastic_store (
         .clk        (clk_group[3]),
         .rst_n      (rst_core_n),
+        .test_enable (shift_mode),
         .bist_stall (bist_stall),
         .wr_valid   (wr_valid),
         .wr_vt      (wr_vt),
@@ -250,6 +256,7 @@ module vtm_core #(
     vt_pointer_gen u_vt_pointer_gen (
         .clk           (clk_group[2]),
         .rst_n         (rst_core_n),
+        .test_enable   (shift_mode),
         .rx_live       (rx_live),
         .tx_full       (tx_full),
         .tx_side_reset (tx_side_reset),
@@ -281,6 +288,7 @@ module vtm_core #(
     tx_bus_if u_tx_bus_if (
         .clk           (clk_group[3]),
         .rst_n         (rst_core_n),
+        .test_enable   (shift_mode),
         .tx_push       (tx_push),
         .tx_word       (tx_word),
         .tx_full       (tx_full),
@@ -343,6 +351,7 @@ module vtm_core #(
         ) u_desync_lane (
             .clk           (clk_group[g % 4]),
             .rst_n         (rst_core_n),
+            .test_enable   (shift_mode),
             .bist_stall    (bist_stall),
             .ch_enable     (slot_enable[g*CHANNELS_PER_LANE +: CHANNELS_PER_LANE]),
             .preset_window (preset_window),
