@@ -23,6 +23,7 @@ include flow/flow.mk
 include tools/sim.mk
 include flow/checks.mk
 include tools/lanes.mk
+include tools/gating.mk
 include flow/views.mk
 
 # Synthesis
@@ -58,10 +59,10 @@ reset-units:
 
 # Continuous integration
 # The reference model, the bench on the RTL with coverage, mutants and the bad
-# inputs of its checks, the reset unit benches, the flow through placement with
-# its equivalence, early sign-off, the floorplan check and the bad inputs that
-# each own check must fail on
-test: model-test bench-check reset-units early-check equiv-placed \
+# inputs of its checks, the reset unit benches, the clock-gate enables against
+# release 1.1, the flow through placement with its equivalence, early sign-off,
+# the floorplan check and the bad inputs that each own check must fail on
+test: model-test bench-check reset-units gating-check early-check equiv-placed \
   floorplan-check floorplan-cases check-cases
 
 model-test:

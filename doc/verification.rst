@@ -44,6 +44,9 @@ You run every command from the repository root.
    * - lane count runs
      - the core built and run at 3 and 6 lanes
      - ``make lanes-check``
+   * - clock-gate enables
+     - each clock gate of release 1.2 against the loads of its registers in release 1.1, unit by unit
+     - ``make gating-check``, which ``make test`` runs
 
 Every run of the chip bench starts with a pin reset of 1.2 us, except ``random``,
 which draws its length from 1.0 to 2.0 us.
@@ -336,6 +339,54 @@ timing after reset. In the pin-reset sweep of ``resets`` only the last reset's
 first frame reaches rows 6 to 8, so only that one gets the ``0xAA`` check. The
 review's holds were shortened to keep the bench short: ``tx_clk`` about 170 us
 after a reset, without packets, and ``rx_clk`` about 600 us.
+
+Clock-gate enables
+------------------
+
+Release 1.2 clocks rarely loaded register groups through integrated clock gates:
+one per VT row in ``vt_pointer_interp`` and ``vt_pointer_gen``, one per channel
+in each desync lane, and others in the shared units. Each gate's enable must be
+the OR of every condition under which one of its registers loads in release
+1.1, and a term left out breaks the chip in a case that the bench may never
+reach. ``make gating-check`` proves it by a formal comparison of each unit
+against the same unit of release 1.1 (commit c5c0c31), with every gate taken
+as the load enable of the registers behind it and the registers paired one to
+one by name. Every register's next value, clear and preset must equal its
+partner's in every state and for every input, reachable or not, and a unit
+passes only on that claim. The units are ``config_regs``, ``packet_decoder``,
+``rx_framer``, ``rx_bus_if``, ``tx_bus_if``, ``vt_pointer_interp``,
+``vt_pointer_gen``, ``elastic_store`` and each of the four desync lanes with its
+own lane number. The check fails too when
+the synthesized chip holds a clock gate outside these units, but for the
+stagger's shift gate, which release 1.1 has as well.
+
+The deliberate fault ``gate_follow`` (``tests/faults/gate_follow.patch``) keeps
+the generator's row gates shut on the sweep that re-centres each VT at the centre
+fill while the transmit side is in reset or its FIFO has been full for a frame.
+The check then fails on ``vt_pointer_gen`` with
+``gating: vt_pointer_gen: FAIL: registers differ from release 1.1``.
+
+What the check does not cover:
+
+* Shift mode. The comparison holds ``test_enable`` (``test_mode`` and
+  ``scan_en`` together) at 0, since in shift the inserted scan flip-flops take
+  the chain in place of every data input. A gate whose test pin is tied low or
+  to another net passes; the scan shift simulation of the netlist is what sees
+  it. Capture mode is compared.
+* Anything that release 1.1 gets wrong: the check proves that 1.2 loads as 1.1
+  does.
+* Timing of the gates: the enable's setup to the latch, the gated clocks'
+  skew and pulses, which are left to the layout's timing and clock checks.
+* A gate built of logic rather than the kit's gate cell in a unit outside the
+  list, which neither the comparison nor the gate count sees.
+* The chip netlist itself: each unit is synthesized alone with the chip's
+  register rules, and the equivalence of the chip's netlist with its RTL is
+  the separate check ``make equiv``.
+* The SRAMs, whose pins are compared as they are, not as loads.
+
+The claim is stronger than the chip needs, since it holds in states that no
+reset reaches: an enable that is right only in reachable states fails the check
+and has to be written out in full, or the unit proved by other means.
 
 Running the reset benches
 -------------------------

@@ -162,3 +162,9 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/frame_late.patch"
 fails = "bench:run/test=report_phase"
+
+# bad input of the clock-gate check, planted in the RTL
+[[fault]]
+patch = "tests/faults/gate_follow.patch"
+command = "make gating-check"
+says = "gating: vt_pointer_gen: FAIL: registers differ from release 1.1"
