@@ -58,19 +58,21 @@ reset-units:
 	tests/unit/reset/run.sh
 
 # Continuous integration
-# The reference model, the bench on the RTL with coverage, mutants and the bad
-# inputs of its checks, the reset unit benches, the clock-gate enables against
-# release 1.1, the flow through placement with its equivalence, early sign-off,
-# the floorplan check and the bad inputs that each own check must fail on
+# The reference model, the bench on the RTL with coverage and mutants, the reset
+# unit benches, the clock-gate enables against release 1.1, the flow through
+# placement with its equivalence, early sign-off, the floorplan check and the bad
+# inputs that each own check must fail on
 test: model-test bench-check reset-units gating-check early-check equiv-placed \
   floorplan-check floorplan-cases check-cases
 
 model-test:
 	python3 -m pytest -q tests/model
 
-# The bench group, with the replay of each deliberate fault
+# The bench group
+# The deliberate faults are replayed by the whole sign-off, since their runs would
+# double the time of continuous integration.
 bench-check:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults -j 12 --out build/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/bench
 
 early-check: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
