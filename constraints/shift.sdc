@@ -34,6 +34,14 @@ set_case_analysis 1 [get_ports rst_n]
 # delay steps.
 set_disable_timing -from CLK -to D [get_lib_cells {sg13g2_sdf*}]
 
+# Clock gate enables
+# The test enable holds every clock gate open in shift, so no gate samples GATE. An
+# enable from an earlier group would otherwise show hold misses of whole delay
+# steps, like the D pins above.
+set_disable_timing -from CLK -to GATE [get_lib_cells {sg13g2_slgcp_1}]
+# SCE is that test enable, held at 1 with test_mode and scan_en.
+set_disable_timing -from CLK -to SCE [get_lib_cells {sg13g2_slgcp_1}]
+
 # Board
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

@@ -28,25 +28,54 @@ proc is_buffer {inst} {
   return [expr {[lsearch -exact $::cts(buffers) $master] >= 0 || [string match sg13g2_inv_* $master]}]
 }
 
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
 # Collect the clock pins of registers and macros that a net reaches through buffers
-proc clock_sinks {net} {
+# The search passes clock gates too, unless gates is 0, when their registers are
+# left out.
+proc clock_sinks {net {gates 1}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[is_buffer $inst] || ($gates && [is_clock_gate $inst] && $pin eq "CLK")} {
       set out [output_iterm $inst]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-        lappend sinks {*}[clock_sinks [$out getNet]]
+        lappend sinks {*}[clock_sinks [$out getNet] $gates]
       }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"
-              || ([is_macro $inst] && [[$iterm getMTerm] getName] in $::cts(macro_clock_pins))} {
+    } elseif {[is_clock_gate $inst]} {
+      continue
+    } elseif {$pin eq "CLK" || ([is_macro $inst] && $pin in $::cts(macro_clock_pins))} {
       lappend sinks $iterm
     }
   }
   return $sinks
+}
+
+# Collect the clock gates that a net reaches through buffers and gates
+proc clock_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    } elseif {![is_buffer $inst]} {
+      continue
+    }
+    set out [output_iterm $inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend gates {*}[clock_gates [$out getNet]]
+    }
+  }
+  return $gates
 }
 
 proc iterm_name {iterm} {
@@ -65,15 +94,31 @@ proc clock_arrival {iterm} {
 }
 
 # Collect the arrivals at each group's registers and memories
+# Registers behind clock gates count among the registers, and are also listed
+# apart as gated.
 proc group_arrivals {} {
   set arrivals {}
   dict for {group mux} [group_muxes] {
+    set net [[output_iterm $mux] getNet]
     set times(registers) {}
     set times(memories) {}
-    foreach iterm [clock_sinks [[output_iterm $mux] getNet]] {
+    set times(gated) {}
+    set free [dict create]
+    foreach iterm [clock_sinks $net 0] {
+      dict set free $iterm 1
+    }
+    foreach iterm [clock_sinks $net] {
       set time [clock_arrival $iterm]
-      if {$time ne ""} {
-        lappend times([expr {[is_macro [$iterm getInst]] ? "memories" : "registers"}]) $time
+      if {$time eq ""} {
+        continue
+      }
+      if {[is_macro [$iterm getInst]]} {
+        lappend times(memories) $time
+        continue
+      }
+      lappend times(registers) $time
+      if {![dict exists $free $iterm]} {
+        lappend times(gated) $time
       }
     }
     dict set arrivals $group [array get times]
@@ -111,6 +156,10 @@ proc report_group_arrival {{label ""} {file ""}} {
     set high [tcl::mathfunc::max {*}$times]
     set line [format "%sgroup %d: %d registers at %.3f to %.3f ns, mean %.3f, skew %.3f" \
       $label $group [llength $times] $low $high [mean $times] [expr {$high - $low}]]
+    set gated [dict get $kinds gated]
+    if {[llength $gated] > 0} {
+      append line [format ", %d behind gates at mean %.3f" [llength $gated] [mean $gated]]
+    }
     set memories [dict get $kinds memories]
     if {[llength $memories] > 0} {
       append line [format ", memories at %.3f to %.3f" \

@@ -67,6 +67,40 @@ dict for {group mux} [group_muxes] {
 }
 puts "Took [llength $macro_pins] memory clock pins off the group nets"
 
+# Place each clock gate at the centre of its registers
+set gates {}
+set reach {0 none}
+dict for {group mux} [group_muxes] {
+  foreach gate [clock_gates [[output_iterm $mux] getNet]] {
+    set centres {}
+    foreach iterm [clock_sinks [[output_iterm $gate] getNet]] {
+      set box [[$iterm getInst] getBBox]
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $centres] == 0} {
+      fail "clock gate [$gate getName] clocks no register"
+    }
+    set x [expr {round([mean [lmap centre $centres {lindex $centre 0}]])}]
+    set y [expr {round([mean [lmap centre $centres {lindex $centre 1}]])}]
+    foreach centre $centres {
+      set distance [microns [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]]
+      if {$distance > [lindex $reach 0]} {
+        set reach [list $distance [$gate getName]]
+      }
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    dict set gates [$gate getName] $group
+  }
+}
+detailed_placement
+foreach name [dict keys $gates] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+puts [format "Placed %d clock gates at the centres of their registers, the farthest register %.0f um from %s" \
+  [dict size $gates] {*}$reach]
+
 # Run a trunk from each group multiplexer to the core centre
 # Each trunk goes along the pad's side to the centre row, then along the store
 # channel, with a buffer beside the multiplexer and then one every trunk step. The
@@ -110,38 +144,53 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the group trees from the taps and the bus clock trees
-set clock_nets [dict values $taps]
-foreach name $cts(bus_muxes) {
-  lappend clock_nets [[output_iterm [$block findInst $name]] getNet]
+# Give each clock behind a cell a buffer
+# A clock of ten registers or fewer may be left without a tree.
+proc buffer_bare_clocks {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [[output_iterm [$block findInst $name]] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+        incr direct
+      }
+    }
+    if {$direct > 0} {
+      insert_buffer -buffer_cell $::cts(root_buffer) -net [$net getName] \
+        -buffer_name clk_branch_root -net_name clk_branch_root
+      puts "Buffered the clock behind $name"
+    }
+  }
 }
+
+# Build the gated trees
+# With a list of nets, a net behind a clock gate gets a tree only if it is listed.
+# The gated trees go first, so that the group trees are built with the delay behind
+# each gate in view and hang the gates higher by that much.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis \
-  -clk_nets [lmap net $clock_nets {$net getName}] \
+set cts_options [list \
   -buf_list $cts(tree_buffers) \
   -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -max_skew $cts(max_skew) \
-  -apply_ndr none
-
-# Give every bus clock a buffer
-# A clock of ten registers or fewer may be left without a tree.
-foreach name $cts(bus_muxes) {
-  set net [[output_iterm [$block findInst $name]] getNet]
-  set direct 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
-      incr direct
-    }
-  }
-  if {$direct > 0} {
-    insert_buffer -buffer_cell $cts(root_buffer) -net [$net getName] \
-      -buffer_name clk_bus_root -net_name clk_bus_root
-    puts "Buffered the bus clock behind $name"
-  }
+  -apply_ndr none]
+if {[dict size $gates] > 0} {
+  clock_tree_synthesis {*}$cts_options \
+    -clk_nets [lmap name [dict keys $gates] {[[output_iterm [$block findInst $name]] getNet] getName}]
+  buffer_bare_clocks [dict keys $gates]
+  estimate_parasitics -placement
 }
+
+# Build the group trees from the taps and the bus clock trees
+set clock_nets [dict values $taps]
+foreach name $cts(bus_muxes) {
+  lappend clock_nets [[output_iterm [$block findInst $name]] getNet]
+}
+clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $clock_nets {$net getName}]
+buffer_bare_clocks $cts(bus_muxes)
 
 # Hang the memory clock pins on the register trees
 # Each memory takes a buffer of the last level beside the leaf buffer nearest its
@@ -156,7 +205,7 @@ proc leaf_drivers {net} {
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
       lappend leaves {*}[leaf_drivers [[output_iterm $inst] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]} {
       set feeds_register 1
     }
   }
@@ -218,12 +267,14 @@ dict for {key iterms} $memories {
 }
 detailed_placement
 
-# Tap the bus clocks' test inputs where they meet their group
+# Tap the bus clocks' test inputs and the gates' clock inputs up their groups
 # In test mode each bus clock multiplexer passes a group clock to the bus registers
 # through the bus tree, which is built for the bus clock alone. Its test input starts
 # on a leaf of the group tree, so those registers would be clocked a whole bus tree
-# after the group. The input moves up its group's path, to the net whose arrival plus
-# the delay from the multiplexer to the bus registers comes nearest the group's mean.
+# after the group. The input moves up its group's path, to the net whose arrival
+# plus the delay behind it comes nearest the mean of the group's ungated registers.
+# Each gate's clock input goes through the same search, and moves only where that
+# brings its registers nearer the mean by more than the balance.
 proc group_path {net} {
   set path [list $net]
   while {1} {
@@ -247,59 +298,105 @@ proc net_arrival {net} {
   return [clock_arrival [$net getFirstOutput]]
 }
 
-estimate_parasitics -placement
-set means [group_means]
-foreach name $cts(bus_muxes) {
-  set mux [$block findInst $name]
-  set output [output_iterm $mux]
-  set bus_times {}
-  foreach sink [clock_sinks [$output getNet]] {
-    set time [clock_arrival $sink]
-    if {$time ne ""} {
-      lappend bus_times $time
+# Move a clock input to the net of its group's path that suits the delay behind it
+# A net already at the kit's fanout limit takes no further input.
+proc tap_group_path {iterm delay targets} {
+  set trace [group_path [$iterm getNet]]
+  if {[llength $trace] == 0} {
+    return {}
+  }
+  lassign $trace group path
+  set target [expr {[dict get $targets $group] - $delay}]
+  set current [expr {abs([net_arrival [$iterm getNet]] - $target)}]
+  set best {}
+  foreach net $path {
+    set time [net_arrival $net]
+    if {$time eq ""} {
+      continue
+    }
+    if {$net ne [$iterm getNet] && [load_count $net] >= $::cts(cluster_size)} {
+      continue
+    }
+    set error [expr {abs($time - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $time]
     }
   }
-  if {[llength $bus_times] == 0} {
-    fail "no timed register behind $name"
+  if {$best eq ""} {
+    fail "no timed net with room on the path of group $group to [iterm_name $iterm]"
   }
-  set tree_delay [expr {[mean $bus_times] - [clock_arrival $output]}]
+  lassign $best error net time
+  set old [[$iterm getNet] getName]
+  if {$current - $error < $::cts(balance)} {
+    return [list $group $old $old [net_arrival [$iterm getNet]] $target]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return [list $group $old [$net getName] $time $target]
+}
+
+# Mean arrival of the registers behind an instance's output
+proc branch_mean {inst} {
+  set times {}
+  foreach sink [clock_sinks [[output_iterm $inst] getNet]] {
+    set time [clock_arrival $sink]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    fail "no timed register behind [$inst getName]"
+  }
+  return [mean $times]
+}
+
+estimate_parasitics -placement
+set targets {}
+dict for {group kinds} [group_arrivals] {
+  set all [dict get $kinds registers]
+  set gated [dict get $kinds gated]
+  if {[llength $gated] == [llength $all]} {
+    fail "group $group has no register outside its clock gates"
+  }
+  set free [expr {[tcl::mathop::+ {*}$all] - [tcl::mathop::+ 0.0 {*}$gated]}]
+  dict set targets $group [expr {$free / ([llength $all] - [llength $gated])}]
+}
+foreach name $cts(bus_muxes) {
+  set mux [$block findInst $name]
+  set delay [expr {[branch_mean $mux] - [clock_arrival [output_iterm $mux]]}]
   set found 0
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set trace [group_path [$iterm getNet]]
-    if {[llength $trace] == 0} {
+    set moved [tap_group_path $iterm $delay $targets]
+    if {[llength $moved] == 0} {
       continue
     }
-    lassign $trace group path
-    set target [expr {[dict get $means $group] - $tree_delay}]
-    set best {}
-    foreach net $path {
-      set time [net_arrival $net]
-      if {$time eq ""} {
-        continue
-      }
-      set error [expr {abs($time - $target)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $net $time]
-      }
-    }
-    if {$best eq ""} {
-      fail "no timed net on the path of group $group to $name"
-    }
-    lassign $best error net time
-    set old [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect $net
+    lassign $moved group old new time target
     puts [format "Bus clock %s: test input from %s to %s of group %d, %.3f ns plus %.3f ns of bus tree against the group's %.3f" \
-      $name $old [$net getName] $group $time $tree_delay [dict get $means $group]]
+      $name $old $new $group $time $delay [dict get $targets $group]]
     incr found
   }
   if {$found != 1} {
     fail "$name has $found inputs from a group clock, not 1"
   }
 }
+dict for {name group} $gates {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set delay [expr {[branch_mean $gate] - [clock_arrival $clock_pin]}]
+  set moved [tap_group_path $clock_pin $delay $targets]
+  if {[llength $moved] == 0} {
+    fail "clock gate $name is not on a path of its group"
+  }
+  lassign $moved group old new time target
+  set action [expr {$old eq $new ? "kept on $old" : "moved from $old to $new"}]
+  puts [format "Clock gate %s: clock %s of group %d, %.3f ns plus %.3f ns behind the gate against the group's %.3f" \
+    $name $action $group $time $delay [dict get $targets $group]]
+}
+estimate_parasitics -placement
+report_group_arrival "slow, gates tapped: "
 
 # Balance the groups on their trunks
 # The group trees differ in depth and reach. An early group gets its trunk buffers a

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization
+# Check that the core holds the netlist at the target utilization
 foreach lib [$db getLibs] {
   set site [$lib findSite $kit(site)]
   if {$site ne "NULL"} {
@@ -48,11 +48,17 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_side [expr {sqrt(($cell_area + $macro_area) / $floorplan(utilization))}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+lassign $floorplan(core) core_x core_y core_right core_top
+set die $floorplan(die)
+set utilization [expr {($cell_area + $macro_area) / (($core_right - $core_x) * ($core_top - $core_y))}]
+puts [format "Core %.2f x %.2f um holds the netlist at %.1f%% utilization" \
+  [expr {$core_right - $core_x}] [expr {$core_top - $core_y}] [expr {100 * $utilization}]]
+if {abs($utilization - $floorplan(utilization)) > $floorplan(utilization_tolerance)} {
+  fail [format "utilization %.1f%% is off the target %.0f%% by more than %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $floorplan(utilization)}] [expr {100 * $floorplan(utilization_tolerance)}]]
+}
 
-# Size the die for the core or the pad ring, whichever needs more
+# Check that the die holds the pad ring
 set ring_depth [expr {$floorplan(seal_ring_space) + $floorplan(bond_pad_depth) + $floorplan(pad_depth)}]
 set most_pads 0
 foreach side {west north east south} {
@@ -62,15 +68,15 @@ foreach side {west north east south} {
   }
 }
 set pad_need [expr {$most_pads * ($floorplan(pad_width) + $floorplan(pad_min_gap)) + 2 * $ring_depth}]
-set core_need [expr {max($core_width, $core_height) + 2 * ($ring_depth + $floorplan(ring_space))}]
-set die [expr {int(ceil(max($pad_need, $core_need)))}]
+set core_need [expr {max($core_right - $core_x, $core_top - $core_y) + 2 * ($ring_depth + $floorplan(ring_space))}]
+if {$pad_need > $die || $core_need > $die} {
+  fail [format "die of %d um: pad ring needs %.0f, core needs %.0f" $die $pad_need $core_need]
+}
 puts [format "Die %d um a side: pad ring needs %.0f, core needs %.0f" $die $pad_need $core_need]
 
-set core_x [snap [expr {($die - $core_width) / 2.0}] $site_width]
-set core_y [snap [expr {($die - $core_height) / 2.0}] $row_height]
 initialize_floorplan \
   -die_area [list 0 0 $die $die] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
+  -core_area [list $core_x $core_y $core_right $core_top] \
   -site $kit(site)
 
 # Lay the routing tracks on the cell grid
@@ -198,6 +204,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-puts [format "Core %.2f x %.2f um at (%.2f, %.2f)" $core_width $core_height $core_x $core_y]
+puts [format "Core %.2f x %.2f um at (%.2f, %.2f)" [expr {$core_right - $core_x}] [expr {$core_top - $core_y}] $core_x $core_y]
 save_checkpoint 1_floorplan
 stage_end

@@ -13,7 +13,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 # Run one stage script with its log, by the tool call of tools/tools.mk
 layout-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
 
-flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/layout.png route
+flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/layout.png $(FLOW_DIR)/route_global.png route
 
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png
 
@@ -48,7 +48,7 @@ $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_resize.odb flow/cts.tcl flow/clocks.tcl $(F
 $(FLOW_DIR)/9_cts_repair.odb: $(FLOW_DIR)/8_cts.odb flow/cts_repair.tcl $(FLOW_SCENES)
 	$(call layout-stage,flow/cts_repair.tcl,$(FLOW_DIR)/9_cts_repair.log)
 
-$(FLOW_DIR)/10_route_global.odb: $(FLOW_DIR)/9_cts_repair.odb flow/route_global.tcl $(FLOW_SCENES)
+$(FLOW_DIR)/10_route_global.odb $(FLOW_DIR)/10_route_global.def &: $(FLOW_DIR)/9_cts_repair.odb flow/route_global.tcl $(FLOW_SCENES)
 	$(call layout-stage,flow/route_global.tcl,$(FLOW_DIR)/10_route_global.log)
 
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/10_route_global.odb flow/route_detail.tcl $(FLOW_COMMON)
@@ -115,6 +115,11 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl flow/settings.tcl
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/placed.def flow/picture.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/picture.log
+
+# Placement with the clock trees and repairs, as global routing leaves it
+$(FLOW_DIR)/route_global.png: $(FLOW_DIR)/10_route_global.def flow/picture.tcl flow/settings.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_GRID=0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	  2>&1 | tee $(FLOW_DIR)/route_global_picture.log
 
 # Checks
 floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt

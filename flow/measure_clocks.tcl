@@ -43,9 +43,9 @@ proc bus_muxes_on {net} {
   return $found
 }
 
-# Name the group of each stagger sink, the bus registers' too
-# In test mode the bus registers take their group's clock through the bus
-# multiplexers, which the stagger's sink search does not pass.
+# Name the group of each stagger sink, the gated and bus registers' too
+# The sink search passes the clock gates. In test mode the bus registers take their
+# group's clock through the bus multiplexers, which it does not pass.
 set group_of [dict create]
 dict for {group mux} [group_muxes] {
   set net [[output_iterm $mux] getNet]

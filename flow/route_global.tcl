@@ -54,5 +54,19 @@ report_tns -max -digits 3
 report_tns -min -digits 3
 report_design_area
 
+# Write the worst paths and the clock trees, to judge the placement before routing
+set paths [result_path 10_route_global.paths.rpt]
+set clocks [result_path 10_route_global.clocks.rpt]
+file delete $paths $clocks
+foreach scene [scene_names] {
+  puts "Writing the worst paths and the clock trees of $scene"
+  report_checks -scenes $scene -path_delay max -group_path_count 3 -fields {fanout slew} -digits 3 >> $paths
+  report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 3 >> $paths
+  report_clock_latency -scenes $scene -digits 3 >> $clocks
+  report_clock_skew -scenes $scene -digits 3 >> $clocks
+}
+
 save_checkpoint 10_route_global
+puts "Writing [result_path 10_route_global.def]"
+write_def [result_path 10_route_global.def]
 stage_end

@@ -108,26 +108,60 @@ proc hilbert {x y order} {
   return $d
 }
 
-set core [$block getCoreArea]
-set span [expr {max([$core dx], [$core dy])}]
+proc curve_place {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set span [expr {max([$core dx], [$core dy])}]
+  set cell_x [expr {int(1023.0 * ($x - [$core xMin]) / $span)}]
+  set cell_y [expr {int(1023.0 * ($y - [$core yMin]) / $span)}]
+  return [hilbert $cell_x $cell_y 10]
+}
+
+# Keep the flops behind each clock gate together
+# A hop between two gated branches carries the variation of both branches below
+# their split, high in the group tree, and takes hold buffers in shift. Each gate's
+# flops therefore take the curve place of their centre, and follow the curve among
+# themselves.
+set branch_members {}
+foreach inst $flops {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+    dict lappend branch_members [$driver getInst] [center_of $inst]
+  }
+}
+set branch_place {}
+dict for {gate centres} $branch_members {
+  set sum_x 0
+  set sum_y 0
+  foreach centre $centres {
+    incr sum_x [lindex $centre 0]
+    incr sum_y [lindex $centre 1]
+  }
+  dict set branch_place $gate [curve_place [expr {$sum_x / [llength $centres]}] [expr {$sum_y / [llength $centres]}]]
+}
+puts "Clock gates whose flops stay together: [dict size $branch_place]"
+
 set units {}
 foreach inst $flops {
   if {[info exists is_follower($inst)]} {
     continue
   }
-  lassign [center_of $inst] x y
-  set cell_x [expr {int(1023.0 * ($x - [$core xMin]) / $span)}]
-  set cell_y [expr {int(1023.0 * ($y - [$core yMin]) / $span)}]
+  set own_place [curve_place {*}[center_of $inst]]
+  set branch $own_place
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $branch_place [$driver getInst]]} {
+    set branch [dict get $branch_place [$driver getInst]]
+  }
   set unit [list $inst]
   if {[info exists follower($inst)]} {
     lappend unit $follower($inst)
   }
-  lappend units [list $group($inst) [hilbert $cell_x $cell_y 10] $unit]
+  lappend units [list $group($inst) $branch $own_place $unit]
 }
 
 # Cut the sequence into balanced chains
 # Groups run from the latest clock to the earliest, so a chain may pass from a later
 # group into an earlier one, whose capture edge comes first, and never the other way.
+set units [lsort -integer -index 2 $units]
 set units [lsort -integer -index 1 $units]
 set units [lsort -integer -decreasing -index 0 $units]
 set total [llength $flops]
@@ -136,8 +170,8 @@ set chain {}
 set taken 0
 set cut 1
 foreach unit $units {
-  lappend chain {*}[lindex $unit 2]
-  incr taken [llength [lindex $unit 2]]
+  lappend chain {*}[lindex $unit 3]
+  incr taken [llength [lindex $unit 3]]
   if {$taken >= round(double($total) * $cut / $scan(chains)) && $cut < $scan(chains)} {
     lappend chains $chain
     set chain {}

@@ -52,6 +52,10 @@ set kit(site) CoreSite
 set kit(dont_use) {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate*}
 
 # Floorplan
+# The die and core keep the outline of release 1.0, fixed at its RTL freeze, where
+# the core held that netlist at 54%. A later netlist must fit it within the tolerance.
+set floorplan(die) 2710
+set floorplan(core) {371.04 366.66 2338.56 2336.04}
 set floorplan(utilization) 0.54
 set floorplan(utilization_tolerance) 0.03
 
