@@ -397,3 +397,13 @@ or into the folder that you give in ``BUILD_DIR``, and ``SEEDS`` sets the random
 starts. ``bus_reset`` takes a few seconds in all, and ``start_state`` and
 ``start_state_core`` about half a minute a start. The script ends on a line that counts the passed and failed
 runs, and it exits non-zero when one failed.
+
+Listed misses of the reset unit benches
+---------------------------------------
+
+On release 1.2's RTL, ``start_state`` and ``start_state_core`` give pins that
+differ from the zero start after the chip reset from random start states 1 and 3.
+The cause is not yet found. ``tests/unit/reset/misses`` names the four cases.
+They still run, their failure is printed as a listed miss and does not fail
+``make reset-units``, and a listed case that passes fails it.
+

@@ -215,3 +215,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 920,988
      - ``r22_release.rst``
+   * - r23
+     - release 1.2's gated RTL (78767c7) routed with the flow of f17492a, and sign-off's slack, electrical, exceptions and clocks checks
+     - +0.722
+     - 0
+     - +0.097
+     - none
+     - 0
+     - not read
+     - ``r23_gated_layout.rst``

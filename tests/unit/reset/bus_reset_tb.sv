@@ -82,6 +82,7 @@ module bus_reset_tb;
         .rx_c1j1v1    (rx_word[9]),
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .test_enable  (shift_mode),
         .rx_valid     (rx_valid),
         .rx_byte      (rx_byte),
         .rx_byte_spe  (rx_byte_spe),
@@ -91,6 +92,7 @@ module bus_reset_tb;
     tx_bus_if u_tx_bus_if (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .test_enable   (shift_mode),
         .tx_push       (tx_push),
         .tx_word       (tx_word),
         .tx_full       (tx_full),

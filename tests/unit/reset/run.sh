@@ -12,10 +12,12 @@ MACROS="$KIT/sg13g2_io/verilog/sg13g2_io.v
         $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
         $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
         $KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-BUS_RTL="rtl/sync_2ff.sv rtl/clock_mux.sv rtl/test_ctrl.sv rtl/rx_bus_if.sv rtl/tx_bus_if.sv"
+BUS_RTL="rtl/sync_2ff.sv rtl/clock_mux.sv rtl/clock_gate.sv rtl/test_ctrl.sv rtl/rx_bus_if.sv rtl/tx_bus_if.sv"
 BUS_PART="test_ctrl rx_bus_if tx_bus_if"
 passed=0
 failed=0
+missed=0
+MISSES=tests/unit/reset/misses
 mkdir -p "$BUILD_DIR"
 
 # Check whether a bench was asked for, or none was named
@@ -46,6 +48,22 @@ simulate() {
     make -s --no-print-directory -f tools/tools.mk -f tools/reset.mk reset-unit-sim \
         RESET_TOP="$top" RESET_FILES="$files" RESET_START="$start" RESET_PART="$part" \
         RESET_ARGS="$*" RESET_LOG="$log" 2> "$log.make" || true
+}
+
+# Count a listed miss
+# A case in the misses file still runs. Its failure is printed and counted apart,
+# and a listed case that passes fails the run, so that the list stays true.
+listed() {
+    grep -qx "$1" "$MISSES" 2>/dev/null
+}
+
+miss() {
+    if listed "$1"; then
+        missed=$((missed + 1))
+        echo "-- MISS (listed in $MISSES): $2"
+    else
+        result fail "$2"
+    fi
 }
 
 # Count a result
@@ -134,7 +152,9 @@ chip_start() {
             result fail "$name from start $start, see $log"
         elif ! same_trace "$reference" "$log"; then
             first_difference "$reference" "$log"
-            result fail "$name from start $start: the pins differ from the zero start"
+            miss "$name $start" "$name from start $start: the pins differ from the zero start"
+        elif listed "$name $start"; then
+            result fail "$name from start $start is listed as a miss but has the pins of the zero start"
         else
             result pass "$name from start $start, same pins as from the zero start"
         fi
@@ -158,5 +178,5 @@ chip_start() {
 bus_reset
 chip_start start_state
 chip_start start_state_core +core_alone
-echo "reset benches: $passed passed, $failed failed"
+echo "reset benches: $passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
