@@ -405,5 +405,7 @@ On release 1.2's RTL, ``start_state`` and ``start_state_core`` give pins that
 differ from the zero start after the chip reset from random start states 1 and 3.
 The cause is not yet found. ``tests/unit/reset/misses`` names the four cases.
 They still run, their failure is printed as a listed miss and does not fail
-``make reset-units``, and a listed case that passes fails it.
+``make reset-units``, and a listed case that passes fails it: with
+``start_state random:2`` added to the list, the bench failed with ``start_state
+from start random:2 is listed as a miss but has the pins of the zero start``.
 
