@@ -33,7 +33,8 @@ gating-clocks = $(or $(GATING_CLOCKS.$(1)),'clk')
 # Their enables read rst_n, which the checker's control rule refuses in an enable.
 # The rule is dropped for them alone, so glitches on those enables go unjudged here;
 # the gates' timing is the sign-off's.
-GATING_RESET_ENABLES := config_regs packet_decoder rx_framer rx_bus_if elastic_store
+GATING_RESET_ENABLES := config_regs packet_decoder rx_framer rx_bus_if elastic_store desync_lane_0 \
+  desync_lane_1 desync_lane_2 desync_lane_3
 
 # Clock gates outside the compared units
 # The stagger's shift gate, in release 1.1 as well, drives delay cells and no register.
