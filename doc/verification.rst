@@ -395,17 +395,25 @@ Running the reset benches
 (``bus_reset``, ``start_state``, ``start_state_core``). It writes the logs into ``build/unit/reset``,
 or into the folder that you give in ``BUILD_DIR``, and ``SEEDS`` sets the random
 starts. ``bus_reset`` takes a few seconds in all, and ``start_state`` and
-``start_state_core`` about half a minute a start. The script ends on a line that counts the passed and failed
+``start_state_core`` about a minute a start. The script ends on a line that counts the passed and failed
 runs, and it exits non-zero when one failed.
 
 Listed misses of the reset unit benches
 ---------------------------------------
 
-On release 1.2's RTL, ``start_state`` and ``start_state_core`` give pins that
-differ from the zero start after the chip reset from random start states 1 and 3.
-The cause is not yet found. ``tests/unit/reset/misses`` names the four cases.
-They still run, their failure is printed as a listed miss and does not fail
-``make reset-units``, and a listed case that passes fails it: with
-``start_state random:2`` added to the list, the bench failed with ``start_state
-from start random:2 is listed as a miss but has the pins of the zero start``.
+``tests/unit/reset/misses`` names the cases that are known to fail. A listed case
+still runs, its failure is printed as a listed miss and does not fail ``make
+reset-units``, and a listed case that passes fails it: with ``start_state
+random:2`` added to the list, the bench failed with ``start_state from start
+random:2 is listed as a miss but has the pins of the zero start``.
 
+The list is empty. On the first gated RTL, ``start_state`` and ``start_state_core``
+gave other pins than the zero start after the reset from random starts 1 and 3,
+and the four cases were listed. In those starts the core reset synchronizer's
+output already starts low, so no falling edge reaches the core's registers. The
+lanes' channel gates were closed through the whole reset, since their enable terms
+are all 0 there, and the channel registers kept their random values (``mode``,
+``rd_addr``, ``position``, ``bit_queue`` and the rest of ``destuffer_channel``).
+Silicon is not affected, because the kit's flops clear whenever their reset pin is
+low. The channel gates now open in reset, as the shared units' gates did already,
+and the four cases pass.

@@ -253,10 +253,12 @@ module desync_lane #(
     end
 
     // Channel registers
+    // Each gate opens in reset too. A reset that is already low when a simulation
+    // starts brings no falling edge, and every other enable term is 0 in reset.
     for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
         clock_gate u_channel_gate (
             .clk         (clk),
-            .enable      (channel_load[k]),
+            .enable      (!rst_n || channel_load[k]),
             .test_enable (test_enable),
             .gated_clk   (channel_clk[k])
         );

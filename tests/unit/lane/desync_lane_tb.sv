@@ -84,7 +84,8 @@ module desync_lane_tb #(
         .vt_ok, .wr_ptr, .wr_phase, .realign_valid, .realign_vt, .realign_addr,
         .rd_req, .rd_vt, .rd_addr, .rd_gnt, .rd_valid, .rd_data,
         .step_valid, .step_slot, .step_carry, .step_bit,
-        .bist_mode, .bist_start, .bist_done, .bist_fail
+        .bist_mode, .bist_start, .bist_done, .bist_fail,
+        .test_enable (1'b0)
     );
 
     ds1_out #(.CHANNELS_PER_LANE(CHANNELS)) u_out (

@@ -6,8 +6,9 @@ cd "$(dirname "$0")/../../.."
 BUILD_DIR=${BUILD_DIR:-build/unit/lane}
 SELECTED="$*"
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-KIT="$SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-RTL="rtl/desync_lane.sv rtl/destuffer.sv rtl/destuffer_channel.sv rtl/lane_store_requester.sv rtl/ds1_out.sv rtl/mbist_engine.sv rtl/sram_2p_256x32.sv rtl/sram_2p_1024x32.sv"
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT="$CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v $SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+RTL="rtl/clock_gate.sv rtl/desync_lane.sv rtl/destuffer.sv rtl/destuffer_channel.sv rtl/lane_store_requester.sv rtl/ds1_out.sv rtl/mbist_engine.sv rtl/sram_2p_256x32.sv rtl/sram_2p_1024x32.sv"
 BENCHES="tests/unit/lane/desync_lane_tb.sv tests/unit/lane/mbist_engine_tb.sv"
 mkdir -p "$BUILD_DIR"
 
