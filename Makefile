@@ -62,11 +62,16 @@ reset-units:
 # unit benches, the clock-gate enables against release 1.1, the flow through
 # placement with its equivalence, early sign-off, the floorplan check and the bad
 # inputs that each own check must fail on
-test: model-test bench-check reset-units gating-check early-check equiv-placed \
+# The bench group runs beside the other parts, two at a time, since the two share no
+# files and together fit the machine's cores. Each part prints its output when it ends.
+TEST_PARTS := model-test bench-check reset-units gating-check early-check equiv-placed \
   floorplan-check floorplan-cases check-cases
 
+test:
+	$(MAKE) -j 2 --output-sync=target $(TEST_PARTS)
+
 model-test:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/power
 
 # The bench group
 # The deliberate faults are replayed by the whole sign-off, since their runs would

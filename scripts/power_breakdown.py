@@ -167,9 +167,10 @@ def read_power(path):
                     values = [float(text) for text in fields[2:]]
                 except ValueError:
                     raise InputError(f"{path}:{number}: a power field is not a number: {line[:120]!r}") from None
-                if not all(math.isfinite(value) and value >= 0 for value in values):
-                    raise InputError(f"{path}:{number}: a power field is negative or not finite: {line[:120]!r}")
-                if abs(sum(values[:3]) - values[3]) > 1e-6 * values[3] + 1e-18:
+                # Internal power may fall below zero, as the kit's antenna cell's does.
+                if not all(math.isfinite(value) for value in values) or values[1] < 0 or values[2] < 0:
+                    raise InputError(f"{path}:{number}: a power field is not finite, or switching or leakage is negative: {line[:120]!r}")
+                if abs(sum(values[:3]) - values[3]) > 1e-6 * abs(values[3]) + 1e-18:
                     raise InputError(f"{path}:{number}: total_w differs from the sum of its parts: {line[:120]!r}")
                 if fields[0] in rows:
                     raise InputError(f"{path}:{number}: instance {fields[0]} appears twice")
