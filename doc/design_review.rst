@@ -232,7 +232,7 @@ for none, and the test or run that covers it.
      - The plan's IR derivation rests on an 80 mW load, while 1.1 measured 118.2 mW.
      - low
      - The Power section takes the load from the sign-off's measured figures.
-     - The IR maps of both loads from 1.2's sign-off run.
+     - The IR maps of both loads from 1.2's run r25, and the Power section of the plan with its measured loads.
    * - G13
      - Review rows P1 to P5 were not in the plan.
      - low

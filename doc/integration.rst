@@ -11,10 +11,13 @@ own. The outer 70 um of the die are left for the seal ring. The four corners hol
 You find the behaviour at the pins, the buses and the registers in the
 Interface document.
 
-Two releases share this die. Release 1.1 is release 1.0 with a VT state report
-in the transmit frame, made as an ECO on 1.0's routed layout (ECO 1 document).
-Its pads, pins, supplies, timing budgets and procedures are those of 1.0, and
-everything below holds for both unless it names one.
+Three releases share this die. Release 1.1 is release 1.0 with a VT state
+report in the transmit frame, made as an ECO on 1.0's routed layout. Release 1.2
+is a new layout of 1.1's function with clock gates inside the core: its function
+is 1.1's and its power is its own, 95.9 mW under the chip bench's workload against
+1.1's 118.2 mW. The pads, pins, supplies, timing budgets and procedures of all
+three are those of 1.0, and everything below holds for all of them unless it names
+one. Release 1.2 is not signed off (see `Open items`_).
 
 Pinout
 ------
@@ -26,8 +29,8 @@ west side are centred at x = 105, those of the north side at y = 2,605, those of
 the east side at x = 2,605 and those of the south side at y = 105. The pads stand
 86.2 um apart on the west, north and south sides and 82.8 um apart on the east
 side. All positions are those of the routed layout of run r17, which run r19,
-the signed-off release, rebuilt byte for byte; the figures of r17 below are
-those of r19.
+the signed-off release 1.0, rebuilt byte for byte; the figures of r17 below are
+those of r19. Releases 1.1 and 1.2 keep every pad where it is.
 
 Each pad instance is named ``u_pad_`` followed by the pin name, with a bus index
 after an underscore (``u_pad_ds1_clk_27``). The supply pads are named by net and
@@ -492,9 +495,11 @@ Supplies
 Sign-off covers the core supply from 1.08 V to 1.32 V and the pad supply from
 3.0 V to 3.6 V. All five VDD pads and all five VSS pads feed the core ring, from
 which a mesh on TopMetal1 and TopMetal2 carries the supply into the core. The
-pad supply reaches every pad cell through the rails of the pad ring. The sign-off
-of run r17 estimated 118.2 mW under the chip bench's workload, 49.1 mW of it in
-the SRAMs and 21.6 mW in the clock network.
+pad supply reaches every pad cell through the rails of the pad ring. Under the
+chip bench's workload the sign-off estimated 118.2 mW for releases 1.0 and 1.1
+(runs r17 and r22), 49.1 mW of it in the SRAMs and 21.6 mW in the clock network,
+and 95.9 mW for release 1.2 (run r25), with 49.1 mW in the SRAMs and 14.4 mW in
+the clock network.
 
 Board load and drive
 --------------------
@@ -539,7 +544,7 @@ The bus and DS1 pins are timed at the pads against the clock pins:
    * - ``tx_data[7:0]``, ``tx_spe``, ``tx_c1j1v1``
      - change after the rising edge of ``tx_clk`` and are valid 12 ns after it.
    * - ``ds1_data[27:0]``, ``ds1_clk[27:0]``
-     - change within 12 ns of the rising edge of ``clk``, both pins of a pair within 2 ns of each other. The largest pair skew in run r17 was 1.144 ns (slow corner, channel 8). Your line unit samples ``ds1_data`` on the falling edge of ``ds1_clk``.
+     - change within 12 ns of the rising edge of ``clk``, both pins of a pair within 2 ns of each other. The largest pair skew was 1.144 ns in run r17 (slow corner, channel 8) and 1.188 ns in release 1.2's run r25 (slow corner, channel 9). Your line unit samples ``ds1_data`` on the falling edge of ``ds1_clk``.
 
 Clocks
 ------
@@ -553,7 +558,7 @@ Clocks
      - notes
    * - ``clk``
      - 100 MHz
-     - in normal operation and BIST. In scan the tester pulses it (see `Scan test`_). The insertion delay from the pad to the registers was 2.454 ns at the slow corner in run r17.
+     - in normal operation and BIST. In scan the tester pulses it (see `Scan test`_). The insertion delay from the pad to the registers was 2.454 ns at the slow corner in run r17 and 2.809 ns in release 1.2's run r25.
    * - ``rx_clk``
      - 6.48 MHz
      - the receive bus clock, unrelated to ``clk``. When it stops, every VT goes to LOP after four frame times, and the chip recovers when it runs again.
@@ -669,8 +674,11 @@ changes at one time in the period:
      - 36 ns
 
 Chain k shifts in from ``rx_data[k]`` and out on ``tx_data[k]``. The table gives
-the chains of run r17. Each holds 1,010 flops, 8,080 in all, and the layout
-writes the order of every chain's flops into ``build/flow/scan_chains.txt``.
+the chains of run r17, and release 1.2's chains of run r25 pass through the same
+groups with the same counts. Each holds 1,010 flops, 8,080 in all. The order of
+the flops differs between 1.0 and 1.2, and the layout writes every chain's order
+into ``build/flow/scan_chains.txt``: generate the patterns of each release from
+its own.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +733,7 @@ In shift, clock group g takes ``clk`` g delay steps late, so that the chains can
 pass from a later group to an earlier one without lockup latches. One step is
 about 3.15 ns at the fast corner and 7.3 ns at the slow corner (Design plan,
 section Clocking), and the closest edges of two groups were 2.168 ns apart in
-run r17 (fast corner, groups 2 and 3). Group 3 rises about 25 ns after the pad at
+run r17 and 2.213 ns apart in release 1.2's run r25 (fast corner, groups 2 and 3). Group 3 rises about 25 ns after the pad at
 the slow corner, so its pulse ends before the strobe. In capture every group
 takes ``clk`` directly.
 
@@ -781,7 +789,10 @@ Open items
 Release 1.0 is signed off: run r19 built commit 1ec8298 from a clean checkout,
 and both its sign-off and the release sign-off passed. Release 1.1 is signed off too: run r22
 built commit 9c2f0bc from a clean checkout, and both sign-offs and the release
-sign-off of the ECO configuration passed.
+sign-off of the ECO configuration passed. Release 1.2 is not signed off: run r25
+built commit a3a8a6d from a clean checkout, and every check passed but the mutant
+bar, which the locked bench misses with 24 of 30 against 26 (README, section
+Releases). Its pins, timing and procedures are not affected by that item.
 A few checks were not run in full. None of them changes the pins, the timing or
 the procedures above.
 
@@ -792,11 +803,11 @@ the procedures above.
      - figure
      - cause
    * - run time of the chip bench
-     - about 60 s one run after another in either release
+     - about 60 s one run after another in releases 1.0 and 1.1, 85 s in 1.2
      - The sign-off asks for 40 s, and reports the excess as a note. Run
        ``uptime`` alone takes about 20 s to reach 2^21 core cycles of uptime
    * - the kit's extra DRC rules
-     - passed on the 1.1 GDS in run r21; not run on 1.0's
+     - passed on the 1.1 GDS in run r21; not run on 1.0's or 1.2's
      - They take half an hour alone on this die. Both decks leave out 1,347
        recommended pad exit markers inside the pad cells, where each bond pad
        meets its I/O cell

@@ -7,6 +7,14 @@ each VT1.5 onto a data and gapped-clock pin pair. This document gives what is
 seen at the pins and in the configuration registers. It is written so that a
 testbench can be built from it alone.
 
+Release 1.2 behaves at the pins and in the registers exactly as release 1.1 in
+normal operation and BIST. It gates the clocks of rarely loaded registers inside
+the core, which lowers the power under the chip bench's workload, and changes no
+pin, register, timing budget or procedure. Its scan chains have the same ports,
+count and length as 1.1's, but the layout stitches them anew, so the test patterns
+are those of 1.2's own chain order. Everything below that names release 1.1 holds
+for 1.2.
+
 Pins
 ----
 

@@ -307,14 +307,116 @@ whose capture edge comes first. A chain never passes to a later group, because
 a lockup latch clocked by the earlier group reopens before a group two or three
 steps later captures.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 1.2 the registers that load rarely take their clock through 96 clock
+gates, each the kit's integrated gate with test enable (``sg13g2_slgcp_1``) behind
+the ``clock_gate`` wrapper, named in the RTL. Synthesis adds and removes none. A
+gate's enable is the OR of every condition under which one of its registers loads in
+release 1.1's RTL, and each register keeps its own load enable behind the gate, so an
+extra edge loads nothing. The enables are built from registered slot decodes and
+control flags of the gate's own unit, so no data-dependent term reaches a gate and
+the context loop keeps its path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate instance
+     - gates
+     - flops each
+     - enable
+   * - ``vt_pointer_interp``
+     - ``gen_row[v].u_row_gate``
+     - 28
+     - 50
+     - the row's VT selected, or the receive frame lost (``!rx_live``)
+   * - ``vt_pointer_gen``
+     - ``gen_row[v].u_row_gate``
+     - 28
+     - 40
+     - the row's commit, its realignment, or its VT out of NORM (``!vt_ok[v]``)
+   * - ``desync_lane``
+     - ``g_channel[k].u_channel_gate``
+     - 7 a lane
+     - 55
+     - the channel's sample, pop or realignment, a preset window edge, or the core reset
+   * - ``config_regs``
+     - ``u_channel_gate``, ``u_gain_gate``, ``u_window_gate``
+     - 3
+     - 28, 8, 10
+     - a write to the group's addresses, or the core reset
+   * - ``packet_decoder``
+     - ``u_packet_gate``
+     - 1
+     - 50
+     - an F1 byte, the gap run out, or the core reset
+   * - ``rx_framer``
+     - ``u_byte_gate``
+     - 1
+     - 56
+     - a receive byte, the receive frame lost, or the core reset
+   * - ``rx_bus_if``
+     - ``u_byte_gate``
+     - 1
+     - 10
+     - a read from the receive FIFO, or the core reset
+   * - ``elastic_store``
+     - ``gen_bank[b].u_write_gate``, ``gen_bank[b].u_read_gate``, ``u_return_gate``
+     - 5
+     - 22, 13, 40
+     - a write to the bank, a read grant of the bank, read data from either bank, or the core reset
+   * - ``tx_bus_if``
+     - ``u_fifo_gate``
+     - 1
+     - 80
+     - a push into the transmit FIFO
+
+The gates that serve registers with a reset also open while the core reset is low.
+Silicon clears these flops whenever their reset pin is low, but the simulator
+applies an asynchronous reset only at its falling edge or at a clock edge, and a
+reset that is already low when a simulation starts brings no falling edge. The
+interpreter's and generator's rows open in reset through ``!rx_live`` and
+``!vt_ok``. The transmit FIFO's words have no reset. The reset reaches a gate's
+enable asynchronously only as it asserts, while the gate's registers are already
+held in reset, and it releases through the core's synchronizer on a timed path.
+
+The test enable of every gate is ``test_mode & scan_en``, so every gate is open in
+scan shift, and in capture the functional enables act. No gate serves a register that
+BIST loads: the BIST engines and ``mbist_ctrl`` are ungated, and the stall of the lanes
+and the store holds their gated registers, as it holds their own enables in release 1.1.
+Each gate's registers lie in its unit, which runs on one group clock, and the gate sits
+below that group's stagger multiplexer, so a gated group lies in exactly one shift
+group. The scan stitch keeps each gate's flops together in a chain.
+
+The enable checks at each gate are timed in func, bist and capture, setup and hold,
+with the same derates and uncertainty as the registers. In shift they are disabled as
+the scan flip-flops' D pins are, since the test enable holds the gate open and the
+enable comes from another group's edge.
+
+Each gate is placed at the centre of its registers and gets its own tree, which the
+tree builder makes before the group trees. The gate's clock input then taps its
+group's tree at the point whose arrival, plus the delay behind the gate, comes nearest
+the mean of the group's ungated registers, as the bus clock multiplexers do. A
+generator row's registers lie up to 1.26 mm apart, so the delay behind a gate is 0.5
+to 1.0 ns and insertion rose by about 0.5 ns from release 1.1 (run r23).
+
+The plan of the Power section counted 102 gates, 18 of them on written groups of
+the store and configuration. The RTL has 12 on those groups, since registers written
+under one select share a gate (the window and the threshold, the bank's read address
+and its arbiter's last grant, the five bytes of the read data).
+
 Power
 -----
 
-The functional full load is about 95 mW in the core (the workload run on the
-final netlist, typical corner), most of it in the context macros, which read
-and write on both ports in every cycle. At 1.25 times that load the drop limit
-of 2% per rail, 24 mV at 1.2 V, is 19 mV at the plain load, which is the 1.6%
-that sign-off applies. The grid is fed only at the five VDD and five VSS core
+The functional full load in the core (the workload run on the final netlist,
+typical corner) was 96.2 mW in release 1.1 (run r22) and is 80.2 mW in release
+1.2 (run r25), most of it in the context macros, which read and write on both
+ports in every cycle. The grid is judged at the measured load, not at an
+estimate. At 1.25 times that load the drop limit of 2% per rail, 24 mV at 1.2 V,
+is 19 mV at the plain load, which is the 1.6% that sign-off applies. Release
+1.2's worst drop is 0.68% at 1.25 times the load and 0.48% at the plain load. The grid is fed only at the five VDD and five VSS core
 pads. On the west and east sides the grid builder straps each pad's rail to the
 core ring. On the north and south sides the pads' rails run along the ring with
 VSS nearer the core, so both straps stand on the VSS pad: VSS on TopMetal1 from
@@ -473,6 +575,98 @@ counting.
 The ten memory BIST engines hold 678 flops that clock in every cycle but change only in
 BIST. Gating them would save about 4.2 mW more, but the plan keeps them ungated.
 
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 95.87 mW under the same workload, the sign-off's power check of run
+r25 at the typical corner, against the goal of at most 100 mW and the estimate of
+94.5 mW. ``doc/power_r25.txt`` is the breakdown of that run and
+``doc/power_compare.txt`` sets it beside release 1.1's, both generated by the scripts
+that they name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.1 (r22)
+     - release 1.2 (r25)
+     - change
+   * - context macros
+     - 48.12 mW
+     - 48.12 mW
+     - 0.00 mW
+   * - store banks
+     - 0.97 mW
+     - 0.97 mW
+     - 0.00 mW
+   * - flip-flops
+     - 33.36 mW
+     - 18.05 mW
+     - -15.31 mW
+   * - clock network, with the 97 gates
+     - 21.58 mW
+     - 14.41 mW
+     - -7.17 mW
+   * - combinational logic
+     - 4.85 mW
+     - 4.98 mW
+     - +0.13 mW
+   * - pads
+     - 9.33 mW
+     - 9.33 mW
+     - 0.00 mW
+   * - all
+     - 118.21 mW
+     - 95.87 mW
+     - -22.35 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (r22)
+     - release 1.2 (r25)
+     - saving
+     - planned saving
+   * - ``vt_pointer_interp``
+     - 9.73 mW
+     - 1.20 mW
+     - 8.53 mW
+     - 8.56 mW
+   * - ``vt_pointer_gen``
+     - 8.30 mW
+     - 2.46 mW
+     - 5.84 mW
+     - 6.57 mW
+   * - four ``desync_lane``
+     - 81.65 mW
+     - 75.88 mW
+     - 5.77 mW
+     - 7.71 mW
+   * - shared units with written groups
+     - 5.30 mW
+     - 3.34 mW
+     - 1.96 mW
+     - 0.92 mW
+   * - top-level buffers
+     - 3.40 mW
+     - 3.20 mW
+     - 0.20 mW
+     -
+   * - rest (pads, ``ds1_out``, test control, ``mbist_ctrl``)
+     - 9.84 mW
+     - 9.79 mW
+     - 0.05 mW
+     -
+
+The interpreter came out as planned. The lanes saved 1.9 mW less than planned: their
+flops fell by 1.15 mW a lane but their clock network by only 0.32 mW, since each
+channel gate drives a small tree of its own and a preset window edge opens all seven
+channels of a lane at once. The generator saved 0.73 mW less, as its rows stay open
+while their VT is out of NORM. The shared units saved 1.04 mW more than planned,
+because the transmit FIFO's words and the framer's and receive byte registers, which
+the plan's groups left out, are gated too.
+
 Reset
 -----
 
@@ -485,9 +679,11 @@ directly, and the tester holds ``rst_n`` high through shift and capture.
 RTL freeze
 ----------
 
-The RTL is frozen from the change that made each reset bypass a kit
-multiplexer (run r08). At freeze the bench reaches the coverage target on
-lines and branches, the die is 2,710 um square with a core of 3,874,795 um2,
-and the synthesized design has 35,859 logic cells. A later RTL change needs a
-reason from a report, a review or a failing test, and is made as an ECO patch
-on the frozen design.
+Release 1.0's RTL was frozen from the change that made each reset bypass a kit
+multiplexer (run r08). At that freeze the bench reached the coverage target on
+lines and branches, the die was 2,710 um square with a core of 3,874,795 um2, and
+the synthesized design had 35,859 logic cells. Release 1.1 was an ECO patch on
+1.0's frozen design. Release 1.2 is a new implementation from its RTL, with 1.1's
+function folded into the sources and the clock gates added, on the same die,
+floorplan, pads, macro placement and grid. A later RTL change needs a reason from a
+report, a review or a failing test.
