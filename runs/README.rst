@@ -224,3 +224,21 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - not read
      - ``r23_gated_layout.rst``
+   * - r24
+     - release 1.2's first whole sign-off, on the layout of r23: all passed but the record (1.1's figures) and the mutant bar (24 of 30); power 96.16 mW
+     - +0.722
+     - 0
+     - +0.097
+     - none
+     - 0
+     - 990,991
+     - ``r24_signoff_gated.rst``
+   * - r25
+     - release 1.2: ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout of a3a8a6d
+     - +0.593
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 983,595
+     - ``r25_release.rst``
