@@ -4,6 +4,8 @@
 import argparse
 import sys
 
+from power_breakdown import simple_table
+
 
 class InputError(Exception):
     pass
@@ -70,21 +72,6 @@ def number(path, row, column):
 
 
 # Output
-
-def simple_table(headings, rows):
-    table = [headings] + [row for row in rows if row != "-"]
-    widths = [max(len(str(row[column])) for row in table) for column in range(len(headings))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(row):
-        cells = [f"{str(row[0]):<{widths[0]}}"] + [f"{str(cell):>{width}}" for cell, width in zip(row[1:], widths[1:])]
-        return "  ".join(cells).rstrip()
-
-    out = [rule, line(headings), rule]
-    out += [rule if row == "-" else line(row) for row in rows]
-    out.append(rule)
-    return "\n".join(out) + "\n"
-
 
 def change(before, after):
     return f"{after - before:+.3f}"
