@@ -234,7 +234,7 @@ both in ns; area is the standard-cell area without fill.
      - 990,991
      - ``r24_signoff_gated.rst``
    * - r25
-     - release 1.2: ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout of a3a8a6d
+     - release 1.2: ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout of a3a8a6d, SIGNOFF FAIL on the mutant bar alone (24 of 30); a first clean checkout of 47cc369 had failed the clocks check on 16 unlisted chain ends
      - +0.593
      - 0
      - +0.093
