@@ -360,7 +360,17 @@ between its read address and the write address, modulo 288, and its centre fill
 is 144 bytes.
 
 A reader re-centres by setting its read address to the write address minus 144
-and its V5 count to match. When a VT enters NORM (after reset, LOP or AIS) the
+and its V5 count to match. The write side's V5 count is the old one until the V5
+byte of a new pointer is written, so a reader that re-centres between a pointer
+word and its V5 takes the old count (from release 1.2.1; earlier releases count
+from the pointer word on, design review row B1). The generator makes one
+exception, from release 1.2.1 too: if the V5 of a realignment that it has not reached was written 1 to 40
+bytes before the re-centre, 144 bytes back would lie more than 103 bytes before
+that V5, on bytes written with the old count. The generator then sets its read
+address 103 bytes before that V5 instead, a fill of 104 to 143 bytes, so that the
+first V5 it sends after the re-centre is the new one, and justifications bring
+the fill back to the centre. The destuffer re-centres 144 bytes back in that case
+too, and counts the bytes before the new V5 from it. When a VT enters NORM (after reset, LOP or AIS) the
 bytes behind its write address are stale, so each reader instead sets its read
 address to the write address and waits until the fill reaches 144 bytes. The
 generator sends VT AIS and the destuffer sends ones meanwhile. On a realignment each reader keeps its old 104-byte

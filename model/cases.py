@@ -191,28 +191,27 @@ def new_pointers_case():
     schedules = ndf_start(pointers)
 
     # VTs 11 and 14 end pointer_events in AIS and LOP: take a second new pointer once in NORM
+    # Both enter NORM in superframe 0 and take a new pointer in superframe 1, while
+    # their generators still wait for 144 new bytes (design review row B1). VT 14's
+    # V5 is written about 30 bytes after its generator re-centres, so the re-centre
+    # falls between the pointer word and its V5. VT 11's V5 is written about 20
+    # bytes before, and VT 11 takes a third new pointer after the wait. VT 14 takes
+    # none: its V5 would follow the one of superframe 1 by less than the fill, and
+    # the generator would take only the later one, as the Interface allows.
+    schedules[11][1] = Action("ndf", 20)
     schedules[11][2] = Action("ndf", 95)
-    schedules[14][2] = Action("ndf", 8)
+    schedules[14][1] = Action("ndf", 70)
 
-    # Move VT 12 without NDF, taken by superframe 2
-    # It enters NORM in frame 37 of pointer_events, so its generator re-centres about
-    # 0.4 ms into this stream. A new V5 written less than 40 bytes before that re-centre
-    # leaves the transmitted V5 count off the received one for a superframe.
-    schedules[12] = {}
+    # VT 12 enters NORM in frame 37 of pointer_events, so its generator re-centres
+    # about 0.4 ms into this stream. Its NDF in superframe 0 is taken before that
+    # re-centre and its V5 written about 13 bytes after (design review row B1).
+    # VT 13 moves without NDF, taken by superframe 2.
+    schedules[13] = {}
 
     return Case(
         "new_pointers", frames=26, seed=6, j1_row=5, j1_column=60, pointers=pointers, schedules=schedules,
         follows="pointer_events",
     )
-
-
-def pointer_in_wait_case():
-    # new_pointers with VT 12's NDF in superframe 0, about 0.4 ms after it enters
-    # NORM, while its generator still waits for 144 new bytes
-    case = new_pointers_case()
-    case.name = "pointer_in_wait"
-    case.schedules[12] = {0: Action("ndf", case.pointers[12])}
-    return case
 
 
 def overhead_stall(frame, row):
@@ -292,7 +291,7 @@ def offsets_case():
     )
 
 
-CASES = [normal_case, workload_case, pointer_events_case, new_pointers_case, pointer_in_wait_case, packets_case,
+CASES = [normal_case, workload_case, pointer_events_case, new_pointers_case, packets_case,
          stuffing_case, offsets_case]
 
 

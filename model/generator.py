@@ -49,7 +49,7 @@ class PointerGenerator:
         # Re-centre when the fill leaves its window
         fill = self.reader.fill()
         if not FILL_LOW <= fill <= FILL_HIGH:
-            self.reader.recentre()
+            self.reader.recentre(near=True)
             self.ndf_next = True
         byte, _ = self.reader.next()
         return byte
@@ -72,7 +72,7 @@ class PointerGenerator:
 
         # Re-centre on leaving VT AIS, so the first pointer carries the new data flag
         if self.kind == "ais":
-            self.reader.recentre()
+            self.reader.recentre(near=True)
 
         # Find where V5 falls after V2
         fill = self.reader.fill()

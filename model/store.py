@@ -5,6 +5,8 @@ from .vt_mapping import SUPERFRAME_BYTES
 
 REGION_BYTES = 288
 CENTRE = 144
+NEAR_MAX = 40
+NEAR_BACK = SUPERFRAME_BYTES - 1
 
 
 class Region:
@@ -60,7 +62,14 @@ class Reader:
     def fill(self):
         return (self.region.written - self.read) % REGION_BYTES
 
-    def recentre(self):
+    def recentre(self, near=False):
+        # With near, a realignment not reached whose V5 was written less than 41
+        # bytes ago sets the read point 103 bytes before that V5, as the pointer
+        # generator does: 144 bytes back, the bytes still carry the old V5 count.
+        if near and self.pending is not None and 0 < self.region.written - self.pending <= NEAR_MAX:
+            self.read = self.pending - NEAR_BACK
+            self.phase = 1
+            return
         self.read = self.region.written - CENTRE
         self.phase = (self.region.next_phase() - CENTRE) % SUPERFRAME_BYTES
         if self.pending is not None and not self.read <= self.pending < self.region.written:

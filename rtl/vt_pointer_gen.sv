@@ -45,6 +45,8 @@ module vt_pointer_gen (
     localparam logic [9:0]  D_BITS = 10'h155;
     localparam logic [1:0]  HOLDOFF = 2'd3;
     localparam logic [3:0]  REPORT_ROW = 4'd5;
+    localparam logic [8:0]  NEAR_MAX = 9'd40;
+    localparam logic [8:0]  NEAR_BACK = 9'd103;
 
     typedef enum logic [1:0] {
         JUST_NONE = 2'd0,
@@ -135,6 +137,8 @@ module vt_pointer_gen (
     logic [6:0] centre_phase;
     logic [8:0] pending_distance;
     logic       pending_at_centre;
+    logic       pending_near;
+    logic [8:0] near_addr;
     logic       ais;
     logic       recentre;
     logic       reach;
@@ -403,6 +407,15 @@ module vt_pointer_gen (
         // A realignment on the first byte read counts as reached at once.
         pending_at_centre = slot_pending_valid && (pending_distance == CENTRE);
         clear_pending = reach || (recentre && ((pending_distance == '0) || (pending_distance >= CENTRE)));
+
+        // Re-centre on the grid of a new V5 written less than 41 bytes ago
+        // The bytes before that V5 were written on the old count, so 144 bytes
+        // back the write phase would mark a V5 that the receive side did not. The
+        // reader starts 103 bytes before the new V5 instead, with a fill of 104 to
+        // 143 bytes, so that the first V5 it sends is the new one.
+        pending_near = slot_pending_valid && (pending_distance != '0) && (pending_distance <= NEAR_MAX);
+        near_addr = (slot_pending_addr >= NEAR_BACK) ? slot_pending_addr - NEAR_BACK
+                                                     : slot_pending_addr + REGION - NEAR_BACK;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -420,8 +433,16 @@ module vt_pointer_gen (
             eval_recentre <= recentre;
             eval_clear_pending <= clear_pending;
             eval_moved <= reach && (slot_rd_phase != '0);
-            eval_rd_addr <= recentre ? centre_addr : slot_rd_addr;
-            if (recentre && !pending_at_centre) begin
+            if (recentre && pending_near) begin
+                eval_rd_addr <= near_addr;
+            end else if (recentre) begin
+                eval_rd_addr <= centre_addr;
+            end else begin
+                eval_rd_addr <= slot_rd_addr;
+            end
+            if (recentre && pending_near) begin
+                eval_rd_phase <= 7'd1;
+            end else if (recentre && !pending_at_centre) begin
                 eval_rd_phase <= centre_phase;
             end else if (recentre || reach) begin
                 eval_rd_phase <= '0;

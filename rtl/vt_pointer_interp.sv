@@ -96,6 +96,7 @@ module vt_pointer_interp (
     just_t      next_just;
     logic       write_byte;
     logic       realign_now;
+    logic       new_v5;
 
     // Row clocks
     logic [VTS-1:0] row_select;
@@ -181,6 +182,9 @@ module vt_pointer_interp (
         is_v1 = sel_first && (sel_frame == 2'd0);
         is_v2 = sel_first && (sel_frame == 2'd1);
         is_v3 = sel_first && (sel_frame == 2'd2);
+
+        // The byte written next is the V5 of a new pointer
+        new_v5 = sel_armed && (sel_candidate == '0);
     end
 
     // Interpret the pointer and place the byte
@@ -250,10 +254,13 @@ module vt_pointer_interp (
                 end
             end
 
-            // Take a new pointer and aim the write phase at its V5
+            // Take a new pointer and count down to its V5
+            // The candidate is free until the next V2, since its count is zero, so it
+            // holds the bytes still to write before the new V5.
             if (realign_now) begin
                 next_state = NORM;
                 next_pointer = offset[6:0];
+                next_candidate = offset[6:0];
                 next_candidate_count = '0;
                 next_invalid_count = '0;
                 next_armed = 1'b1;
@@ -273,15 +280,21 @@ module vt_pointer_interp (
         end
 
         // Advance the write address and phase
+        // The write phase keeps the old V5 count until the new V5 is written, since
+        // a realignment reaches the readers with its V5 byte and not with its
+        // pointer word: a reader that re-centres in between takes the old count.
         next_write_addr = sel_write_addr;
         next_write_phase = sel_write_phase;
-        if (realign_now) begin
-            next_write_phase = (offset[6:0] == '0) ? '0 : SUPERFRAME - offset[6:0];
-        end else if (write_byte) begin
+        if (write_byte) begin
             next_write_addr = (sel_write_addr == LAST_ADDR) ? '0 : sel_write_addr + 1'b1;
-            next_write_phase = (sel_write_phase == LAST_PHASE) ? '0 : sel_write_phase + 1'b1;
-            if (sel_armed && (sel_write_phase == '0)) begin
+            if (new_v5) begin
+                next_write_phase = 7'd1;
                 next_armed = 1'b0;
+            end else begin
+                next_write_phase = (sel_write_phase == LAST_PHASE) ? '0 : sel_write_phase + 1'b1;
+                if (sel_armed) begin
+                    next_candidate = sel_candidate - 1'b1;
+                end
             end
         end
     end
@@ -351,7 +364,7 @@ module vt_pointer_interp (
             realign_addr <= '0;
         end else begin
             wr_valid <= write_byte;
-            realign_valid <= write_byte && sel_armed && (sel_write_phase == '0);
+            realign_valid <= write_byte && new_v5;
             if (write_byte) begin
                 wr_vt <= sel_vt;
                 wr_addr <= sel_write_addr;

@@ -22,7 +22,7 @@ printf '%s\n' "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" "$KIT/sg13g2_stdcell/ve
 # Run each listed case
 # A line holds a name, the run's plusargs and the error that the miss must still
 # show, separated by bars. A case that passes, or fails without that error, fails
-# the script, so that the list stays true.
+# the script, so that the list stays true. A list with no case passes and says so.
 listed=0
 wrong=0
 while IFS='|' read -r name args expected; do
@@ -45,5 +45,9 @@ while IFS='|' read -r name args expected; do
         listed=$((listed + 1))
     fi
 done < "$LIST"
+if [ $((listed + wrong)) -eq 0 ]; then
+    echo "listed misses: none, $LIST names no case"
+    exit 0
+fi
 echo "listed misses: $listed still failing as listed, $wrong not as listed"
-[ "$wrong" -eq 0 ] && [ "$listed" -gt 0 ]
+[ "$wrong" -eq 0 ]

@@ -9,6 +9,7 @@ from model import cases
 from model import packets as pk
 from model import pointer as vtp
 from model import sts1
+from model.store import CENTRE, Region
 from model.vt_mapping import Destuffer, Mapper
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -139,22 +140,41 @@ def test_new_pointers_case(built):
     assert {vtp.NEW_POINTER_NDF, vtp.NEW_POINTER_THREE} <= kinds
 
 
-def test_pointer_in_wait_case(built):
-    _, receivers, _, _ = built["pointer_in_wait"]
-    _, steady, _, _ = built["new_pointers"]
-    case = cases.case_named("pointer_in_wait")
-    first = cases.earlier_frames(case)
+def test_new_pointers_in_the_wait(monkeypatch):
+    # Note where each region is entered and where its realignments' V5 bytes lie
+    entries = {}
+    realigns = {}
+    enter = Region.enter
+    write = Region.write
 
-    # VT 12 takes an NDF in the first superframe, within 0.69 ms of its entry into NORM
-    entry = [frame for frame, result in receivers[12].events if frame < first and result.state == vtp.NORM][-1]
-    taken = [frame for frame, result in receivers[12].events
-             if frame >= first and result.event == vtp.NEW_POINTER_NDF]
-    assert taken and taken[0] - entry <= 5
+    def noted_enter(region):
+        entries.setdefault(id(region), []).append(region.written)
+        enter(region)
 
-    # Every other VT has the events of new_pointers
-    for vt in range(len(receivers)):
-        if vt != 12:
-            assert receivers[vt].events == steady[vt].events
+    def noted_write(region, byte, is_v5=False, realign=False):
+        if realign:
+            realigns.setdefault(id(region), []).append(region.written)
+        write(region, byte, is_v5, realign)
+
+    monkeypatch.setattr(Region, "enter", noted_enter)
+    monkeypatch.setattr(Region, "write", noted_write)
+    case = cases.case_named("new_pointers")
+    _, receivers, _, _ = cases.build(case)
+
+    # The generator re-centres once 144 bytes follow the entry into NORM. After the
+    # V5 of the entry's own pointer, VT 11's next V5 is written 1 to 40 bytes
+    # before, and VT 12's and VT 14's after, with their pointer words before (the
+    # byte after V2 is the V5 less the offset): the cases of design review row B1
+    recentres = {}
+    for vt in (11, 12, 14):
+        region = receivers[vt].region
+        entry = entries[id(region)][-1]
+        recentres[vt] = [v5 - (entry + CENTRE) for v5 in realigns[id(region)] if v5 > entry]
+    assert len(recentres[11]) == 3 and recentres[11][0] < -40 and recentres[11][1] in range(-40, 0)
+    assert len(recentres[12]) == 2 and recentres[12][0] < -40 and recentres[12][1] in range(1, 40)
+    assert recentres[12][1] - case.pointers[12] < 0
+    assert len(recentres[14]) == 2 and recentres[14][0] < -40 and recentres[14][1] in range(1, 40)
+    assert recentres[14][1] - 70 < 0
 
 
 def test_follow_on_stalls():

@@ -47,6 +47,57 @@ def test_reader_keeps_old_count_until_the_new_v5():
     assert positions[-1] == 0
 
 
+def near_realignment(distance):
+    # A realignment whose V5 is written distance bytes before the re-centre
+    region = Region()
+    reader = Reader(region)
+    write_stream(region, 300)
+    for number in range(30):
+        region.write(0xAA, False)
+    region.write(0xBB, True, realign=True)
+    v5 = region.written - 1
+    for number in range(distance - 1):
+        region.write(0xCC, False)
+    return region, reader, v5
+
+
+@pytest.mark.parametrize("distance", [1, 20, 40])
+def test_near_recentre_starts_on_the_new_grid(distance):
+    region, reader, v5 = near_realignment(distance)
+    assert region.written - v5 == distance
+    reader.recentre(near=True)
+    assert reader.fill() == distance + 103
+    positions = {}
+    while reader.read < region.written:
+        address = reader.read
+        positions[address] = reader.next()[1]
+
+    # The first V5 read is the new one, and none comes before it
+    assert [address for address, position in positions.items() if position == 0] == [v5]
+
+
+def test_near_recentre_leaves_a_farther_realignment_to_the_centre():
+    region, reader, v5 = near_realignment(41)
+    reader.recentre(near=True)
+    assert reader.fill() == CENTRE
+    assert reader.next()[1] == 1
+    assert reader.pending == v5
+
+
+def test_plain_recentre_counts_the_near_bytes_on_the_new_grid():
+    # The destuffer's re-centre, and the generator's before the fix of design
+    # review row B1: 144 bytes back, the new count marks a V5 104 bytes before the
+    # new one, on a byte that the writer wrote on the old count
+    region, reader, v5 = near_realignment(20)
+    reader.recentre()
+    assert reader.fill() == CENTRE
+    positions = {}
+    while reader.read < region.written:
+        address = reader.read
+        positions[address] = reader.next()[1]
+    assert [address for address, position in positions.items() if position == 0] == [v5 - 104, v5]
+
+
 def test_second_realignment_replaces_the_first():
     region = Region()
     reader = Reader(region)
