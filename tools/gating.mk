@@ -2,6 +2,11 @@
 
 GATING_DIR := build/gating
 GATING_BASE := c5c0c31cdfa459a0baff82079cb63a5336c7f3c9
+
+# Fixes after release 1.1 that change what registers load, applied to its RTL
+# Each patch holds one fix at release 1.1's lines, so that the comparison judges the
+# clock gates alone.
+GATING_PATCHES := tests/gating/b1.patch
 GATING_JOB := tools/eqcheck/gating.yaml
 
 # Compared units
@@ -66,6 +71,11 @@ gating-base:
 	@rm -rf $(GATING_DIR)/base
 	@mkdir -p $(GATING_DIR)/base
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
+	@for fix in $(GATING_PATCHES); do \
+	  echo "gating: applying $$fix to release 1.1"; \
+	  patch -p1 -F 0 -s -d $(GATING_DIR)/base < $$fix \
+	    || { echo "gating: FAIL: $$fix does not apply to release 1.1"; exit 1; }; \
+	done
 	@echo "gating: $$(ls $(GATING_DIR)/base/rtl/*.sv | wc -l) files of release 1.1"
 
 # Compare one unit
