@@ -70,14 +70,14 @@ reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns a
 # of the current stitch, but for those that the table above names already; the
 # floorplan check fails when this list and the stitch disagree
 [[timing.offset]]
-name = ["u_core.gen_lane[0].u_desync_lane.g_channel[2].u_channel.c1_zeros[1]*", "u_core.gen_lane[0].u_desync_lane.g_channel[2].u_channel.position[3]*",
-        "u_core.gen_lane[1].u_desync_lane.g_channel[4].u_channel.bit_queue[0]*", "u_core.gen_lane[1].u_desync_lane.g_channel[4].u_channel.bit_queue[3]*",
-        "u_core.gen_lane[2].u_desync_lane.phase_e4[22]*", "u_core.gen_lane[2].u_desync_lane.phase_e5[22]*",
-        "u_core.gen_lane[2].u_desync_lane.u_bist_integ.addr[7]*", "u_core.gen_lane[2].u_desync_lane.u_bist_integ.b_bist_men*",
-        "u_core.gen_lane[3].u_desync_lane.phase_e2[0]*", "u_core.u_config_regs.gain_ki[1]*",
-        "u_core.u_elastic_store.gen_bank[0].u_bank.u_mbist.read_data[22]*", "u_core.u_elastic_store.gen_bank[0].u_bank.u_mbist.read_data[23]*",
-        "u_core.u_vt_pointer_gen.read_addr[23][3]*", "u_core.u_vt_pointer_gen.sf_just[23][1]*",
-        "u_core.u_vt_pointer_interp.write_phase[1][5]*", "u_core.u_vt_pointer_interp.write_phase[1][6]*"]
+name = ["u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[18]*", "u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[21]*",
+        "u_core.gen_lane[1].u_desync_lane.integrator_e2[14]*", "u_core.gen_lane[1].u_desync_lane.integrator_e2[15]*",
+        "u_core.gen_lane[2].u_desync_lane.integrator_e2[27]*", "u_core.gen_lane[2].u_desync_lane.integrator_write[17]*",
+        "u_core.gen_lane[2].u_desync_lane.integrator_write[20]*", "u_core.gen_lane[2].u_desync_lane.phase_write[26]*",
+        "u_core.gen_lane[3].u_desync_lane.phase_e2[0]*", "u_core.u_config_regs.ch_enable[17]*",
+        "u_core.u_elastic_store.gen_bank[0].u_bank.read_data[10]*", "u_core.u_elastic_store.tag_data[0][0]*",
+        "u_core.u_vt_pointer_gen.read_addr[13][2]*", "u_core.u_vt_pointer_gen.read_addr[13][3]*",
+        "u_core.u_vt_pointer_interp.v1_byte[9][1]*", "u_core.u_vt_pointer_interp.v1_byte[9][5]*"]
 reason = "the chain heads and tails shift in from the tester's inputs at 30 ns and out to its strobe at 36 ns of the 40 ns shift cycle, while their groups are clocked up to three stagger steps after clk; slack holds each of them to those tester times."
 
 # board load of 10 pF on every output pad
