@@ -11,7 +11,7 @@ the only input. Rows P1 to P5 come from the review of the plan's release 1.2
 section, and rows G1 to G13 from a review of the clock gating change, made
 before its RTL with the requirements, the plan and the change as the only input,
 working concrete cases through it. Row B1 was found by the chip bench during
-the sign-off of release 1.2. Each finding below gives the
+the sign-off of release 1.2, and row B2 by reasoning while fixing it. Each finding below gives the
 case that fails, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
@@ -240,7 +240,12 @@ for none, and the test or run that covers it.
      - They are in this table.
      - None beyond the document.
    * - B1
-     - A VT that enters NORM and takes a new pointer with NDF within its generator's wait for 144 new bytes, such that the new V5 is written less than 40 bytes before the generator re-centres. The re-centre takes its V5 count from the write phase, which already counts from the new V5, so the bytes before the new V5 get the new count although they were written on the old one. The first transmitted superframe then marks as V5 a byte that the receive side did not, and no new pointer follows for the realignment. The Interface says that a reader keeps its old count until it reaches the new V5 (section Elastic store) and that a new pointer follows each realignment that the generator reaches (section Pointer generation). The same holds for any re-centre of the generator with a realignment pending less than 40 bytes behind the write address.
+     - A VT that enters NORM and takes a new pointer with NDF within its generator's wait for 144 new bytes, such that the generator re-centres after the pointer word and before its V5 is written. The interpreter set the write phase to the new count at the pointer word, so the re-centre gave the 144 bytes behind the write address, all written on the old count, the new count. The first transmitted superframe then marked as V5 a byte that the receive side did not, and no new pointer followed for the realignment. The Interface says that a realignment reaches the readers when its V5 byte is written, that a reader keeps its old count until it reaches the new V5 (section Elastic store), and that a new pointer follows each realignment that the generator reaches (section Pointer generation). The same held at any re-centre of the generator in that window (a fill outside 16 to 272 bytes, the sweep while the transmit side is held). By the RTL, a re-centre 1 to 40 bytes after the new V5 is written has the same effect if the generator sends its NDF before its reader passes the byte 104 before the new V5, since the 144 bytes back then reach more than 103 bytes before it; no run has shown that case at the pins.
      - medium
-     - Open. The RTL of release 1.2 is frozen for its sign-off, and a fix changes the generator's registers against release 1.1, which the clock-gate check compares with. The fix is left to release 1.2.1.
-     - Listed miss ``pointer_in_wait`` of ``make bench-misses``: run ``pointer_events`` followed by case ``pointer_in_wait`` fails with ``VT 12: run of 541 bytes from V5 matches the case for 0 bytes only (case byte 50)``.
+     - Fixed in release 1.2.1. The interpreter keeps the old count in the write phase until the new V5 is written; the candidate, whose count is zero from the new pointer to the next V2, counts down the bytes to it. The generator re-centres 103 bytes before a new V5 written 1 to 40 bytes before the re-centre (a fill of 104 to 143 bytes), so that its first V5 is the new one (Interface, section Elastic store). The clock-gate check compares with release 1.1 with the same fix applied to it. The 1.2 sign-off bench described the window as "V5 written less than 40 bytes before the re-centre"; the model's byte count shows that the failing case's V5 was written about 13 bytes after the re-centre, after the pointer word.
+     - Found by the first version of case ``new_pointers`` (VT 12, run ``pointer_events``) during the sign-off of release 1.2: ``VT 12: run of 541 bytes from V5 matches the case for 0 bytes only (case byte 50)``, a listed miss until the fix. Case ``new_pointers`` now holds it for VT 12 and, with a pointer word taken 40 bytes before the re-centre, for VT 14; on release 1.2's RTL the run fails for both VTs (``VT 14: run of 420 bytes from V5 matches the case for 0 bytes only (case byte 88)``) and passes on 1.2.1's. VT 11's V5 is written about 20 bytes before its re-centre, which takes the new re-centre, but its NDF goes out after the reader has passed the byte in question, so the run passes on both RTLs. The model's tests ``test_near_recentre_*`` and ``test_new_pointers_in_the_wait``.
+   * - B2
+     - By the RTL, found while fixing row B1: a destuffer that re-centres in TRACK (its fill outside the window) 1 to 40 bytes after the V5 of a new pointer is written counts the 144 bytes behind the write address from the new V5, so it reads the superframe before it, written on the old count, with the C and S bits at the wrong bytes.
+     - low
+     - Open. The destuffer re-centres only after its fill has left the window, which already slips the DS1 by many bits; the wrong superframe adds up to one superframe of wrong bits to that slip. A fix needs the old count of the realignment's V5 in each lane channel. Not tested.
+     - None.

@@ -795,18 +795,29 @@ every check passed but the mutant bar, which the bench misses with 25 of 30
 against 26 (README, section Releases). Its pins, timing and procedures are not
 affected by that item.
 
-That bench found one fault of release 1.2, which is not fixed in it (design
-review row B1). A VT that takes a new pointer with NDF shortly after it enters
-NORM, such that the new V5 is written less than 40 bytes before the generator
-ends its wait for 144 new bytes and re-centres, is sent for one superframe with
-its V5 on a byte that the receive side did not mark, and no further new pointer
-follows for that realignment. A line unit that follows the transmit bus then
-takes one wrong superframe of that VT. A receive stream that keeps its pointer
-for at least 0.7 ms after each entry into NORM avoids it at the end of the wait.
-By the RTL the same can happen at a re-centre in NORM (a fill outside 16 to 272
-bytes, or the sweep while the transmit side is held) with a realignment pending
-less than 40 bytes behind the write address, which no run has made. The fix is
-left to release 1.2.1.
+That bench found one fault of release 1.2, which release 1.2.1 fixes (design
+review row B1). In release 1.2, a VT that takes a new pointer with NDF shortly
+after it enters NORM, such that its generator ends its wait for 144 new bytes
+and re-centres after the pointer word and before the new V5 is written, is sent
+for one superframe with its V5 on a byte that the receive side did not mark, and
+no further new pointer follows for that realignment. A line unit that follows
+the transmit bus then takes one wrong superframe of that VT. A receive stream
+that keeps its pointer for at least 0.7 ms after each entry into NORM avoids it
+at the end of the wait. By the RTL the same can happen at any re-centre in that
+window (a fill outside 16 to 272 bytes, or the sweep while the transmit side is
+held), and at a re-centre 1 to 40 bytes after the new V5 is written if the
+generator's NDF goes out within 40 bytes of it. In release 1.2.1 the write
+phase keeps the old count until the new V5 is written, and the generator
+re-centres 103 bytes before a new V5 written 1 to 40 bytes earlier, with a fill
+of 104 to 143 bytes that justifications then bring back to the centre
+(Interface, section Elastic store). The second case is fixed by that rule and
+by the model's tests; no run shows it at the pins.
+
+The destuffer has a like case, open in release 1.2.1 (design review row B2): a
+destuffer that re-centres 1 to 40 bytes after a new V5 is written reads the
+superframe before it with the C and S bits at the wrong bytes. It re-centres
+only after its fill has left the window, which already slips the DS1, so the
+DS1 output gets up to one superframe more of wrong bits in that slip.
 
 A few checks were not run in full. None of them changes the pins, the timing or
 the procedures above.

@@ -45,7 +45,7 @@ You run every command from the repository root.
      - the core built and run at 3 and 6 lanes
      - ``make lanes-check``
    * - listed misses of the chip bench
-     - cases that fail on the RTL for a fault not yet fixed, each of which must still fail as listed
+     - cases that fail on the RTL for a fault not yet fixed, each of which must still fail as listed; none since release 1.2.1
      - ``make bench-misses``, which ``make test`` runs
    * - clock-gate enables
      - each clock gate of release 1.2 against the loads of its registers in release 1.1, unit by unit
@@ -566,14 +566,20 @@ report checks are made against them at the end.
    * - VTs
      - new pointer in NORM
      - check
-   * - 0 to 10, 13 and 15 to 27
+   * - 0 to 10 and 15 to 27
      - NDF in superframe 0, offsets from ``varied_pointers(47, 9)``, each other than the VT's last pointer in ``pointer_events``
      - ``watch_new_pointers`` (NDF on the transmit bus within 2 ms), and at the end of the stream every VT in NORM must have sent NDF after its last new receive pointer
    * - 12 (enters NORM in frame 37 of ``pointer_events``)
-     - offset 53 seen three times, taken in superframe 2
+     - NDF with offset 53 in superframe 0, taken during its generator's wait; the generator re-centres about 13 bytes before the new V5 is written (design review row B1)
+     - the same, and the runs of transmitted bytes from each V5 against the case
+   * - 13
+     - offset 100 seen three times, taken in superframe 2
      - the same
-   * - 11 (AIS) and 14 (LOP)
-     - NDF in superframe 0 enters NORM, a second NDF in superframe 2 is in NORM
+   * - 11 (AIS)
+     - NDF in superframe 0 enters NORM; NDF with offset 20 in superframe 1, during the wait, its V5 written about 20 bytes before the re-centre; NDF with offset 95 in superframe 2, after the wait
+     - the same
+   * - 14 (LOP)
+     - NDF in superframe 0 enters NORM; NDF with offset 70 in superframe 1, its pointer word taken 40 bytes before the re-centre and its V5 written about 30 bytes after (row B1)
      - the same
 
 ``make model-test`` asserts that every VT takes its new pointer while in NORM
@@ -614,29 +620,37 @@ streams.
 
 Open points:
 
-* The first version of the case gave VT 12 its NDF in superframe 0, about
-  0.4 ms after it entered NORM in ``pointer_events``. The run failed on the RTL
-  with ``VT 12: run of 541 bytes from V5 matches the case for 0 bytes only
-  (case byte 50)``, and VT 12 sent one NDF only, 0.92 ms after its entry. By
-  the case's timing the new V5 was written about 15 bytes before the
-  generator's re-centre at the end of its wait. The re-centre takes its V5
-  count from the write phase, which already counts from the new V5, so the
-  bytes before the new V5 among the 144 behind the write address get the new
-  count although they were written on the old one. The reader then reaches the
-  new V5 with a count of 0 and sends no NDF for it, and the first transmitted
-  superframe marks as V5 a byte that the receive side did not. The Interface
-  says that a reader keeps its old count until it reaches the new V5 byte
-  (section Elastic store) and that a new pointer follows each realignment that
-  the generator reaches (section Pointer generation), and neither holds here.
-  It happens when a new V5 is written less than 40 bytes before a re-centre of
-  the generator (design review row B1). The RTL is frozen for the sign-off, so
-  case ``new_pointers`` moves VT 12 in superframe 2, and the failing version
-  stays in as case ``pointer_in_wait``, a listed miss of the chip bench (section
-  Listed misses of the chip bench).
+* In release 1.2's sign-off the case gave VT 12 no NDF, because its first
+  version, with VT 12's NDF in superframe 0, failed on the RTL with ``VT 12:
+  run of 541 bytes from V5 matches the case for 0 bytes only (case byte 50)``
+  (design review row B1). That version was kept as case ``pointer_in_wait``, a
+  listed miss. The record of that sign-off put the new V5 about 15 bytes before
+  the generator's re-centre. Counted in the model (test
+  ``test_new_pointers_in_the_wait``), the V5 is written about 13 bytes after the
+  re-centre, and the pointer word about 40 bytes before it: the interpreter had
+  already set the write phase to the new count, so the re-centre counted the
+  old bytes from the new V5. Release 1.2.1 fixes the interpreter and the
+  generator. ``new_pointers`` now gives VT 12 its NDF in superframe 0 and VT 14 a
+  second pointer in the same window, and VT 13 takes over the move without NDF.
+  On release 1.2's RTL the run fails with the error above and ``VT 14: run of
+  420 bytes from V5 matches the case for 0 bytes only (case byte 88)``; on
+  1.2.1's it passes, and ``pointer_in_wait`` left the list of misses.
+* VT 11's new V5 of superframe 1 is written about 20 bytes before its
+  generator re-centres, so release 1.2.1 re-centres it 103 bytes before that V5.
+  Release 1.2's RTL passes that run too, because VT 11's NDF goes out after its
+  reader has passed the byte that the old re-centre would have counted as V5. No
+  run shows that second case of row B1 at the pins: it needs a re-centre less
+  than 40 bytes before a transmit V1 of that VT, with the new V5 written less
+  than 40 bytes before the re-centre. The model's tests ``test_near_recentre_*``
+  give the rule.
 * The phase adds about 3.5 s to the bench. The stream must last 2 ms past the
-  last new pointer in NORM, and VTs 11 and 14 can take theirs only in
-  superframe 2, after their generators' first NDF. Without them the 24 frames
-  of the case format's minimum would do.
+  last new pointer in NORM, and VT 11 takes its last in superframe 2, after its
+  generator's first NDF. Without it the 24 frames of the case format's minimum
+  would do. VT 14's second pointer was in superframe 2 in release 1.2's bench
+  (offset 8); in 1.2.1's it is in superframe 1 (offset 70), since with both its
+  second V5 would follow the first by less than the generator's fill and the
+  generator would take only the later one, which the Interface allows but the
+  transmit check cannot follow.
 * No VT gets a new pointer in NORM in a run with other clock phases or rates
   than those of ``pointer_events``.
 
@@ -860,22 +874,16 @@ fails with its error counts as a listed miss. One that passes, fails with
 another error or does not finish fails the target, so that a fixed fault is
 taken off the list. With case ``new_pointers`` listed in place of
 ``pointer_in_wait``, the target failed with ``miss new_pointers: FAIL, the run
-passes, so the miss is gone; take it off the list``.
+passes, so the miss is gone; take it off the list``. A list that names no case
+passes with ``listed misses: none, tests/misses/list names no case``; a missing
+list fails.
 
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - run
-     - error
-     - cause
-   * - ``pointer_in_wait``
-     - ``pointer_events`` with ``+follow=pointer_in_wait``
-     - ``VT 12: run of 541 bytes from V5 matches the case for 0 bytes only (case byte 50)``
-     - design review row B1: VT 12 takes an NDF in superframe 0 of the follow-on stream, during its generator's wait, and the new V5 is written about 15 bytes before the re-centre
-
-The case is ``new_pointers`` with VT 12's new pointer made an NDF in superframe
-0. The run takes about 27 s on the simulator of the netlist simulations.
+The list is empty from release 1.2.1. Its one case, ``pointer_in_wait`` (run
+``pointer_events`` with ``+follow=pointer_in_wait``, failing with ``VT 12: run
+of 541 bytes from V5 matches the case for 0 bytes only (case byte 50)``), was
+the fault of design review row B1. Release 1.2.1 fixes it, and the case's
+stimulus for VT 12 is now part of ``new_pointers`` in the sign-off's run
+(section New pointers in NORM), so the case was removed.
 
 Listed misses of the reset unit benches
 ---------------------------------------
