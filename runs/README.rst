@@ -260,3 +260,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 983,595
      - ``r27_release_signoff.rst``
+   * - r28
+     - whole sign-off of the fix of design review row B1 (commit 834fde4, clean checkout): SIGNOFF FAIL on the chain ends of the new stitch (clocks) and on the stale mutant row, with mutants 26 of 30 and 17 of 20 on the moved draw
+     - +0.891
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 982,251
+     - ``r28_signoff_b1.rst``
