@@ -793,7 +793,10 @@ sign-off of the ECO configuration passed. Release 1.2 is not signed off: run r27
 built its layout again from a clean checkout with the bench of its sign-off, and
 every check passed but the mutant bar, which the bench misses with 25 of 30
 against 26 (README, section Releases). Its pins, timing and procedures are not
-affected by that item.
+affected by that item. Release 1.2.1 is signed off: run r29 built commit c44a9f2
+from a clean checkout, and both its sign-off and the release sign-off passed.
+It has 1.2's pins, die, pads and procedures; its timing figures are in the
+README's targets table.
 
 That bench found one fault of release 1.2, which release 1.2.1 fixes (design
 review row B1). In release 1.2, a VT that takes a new pointer with NDF shortly
@@ -829,11 +832,11 @@ the procedures above.
      - figure
      - cause
    * - run time of the chip bench
-     - about 60 s one run after another in releases 1.0 and 1.1, 85 s with 1.2's first bench, about 100 s with the bench of its sign-off
+     - about 60 s one run after another in releases 1.0 and 1.1, 85 s with 1.2's first bench, about 100 s with the bench of its sign-off, 89 s in release 1.2.1's sign-off (run r29)
      - The sign-off asks for 40 s, and reports the excess as a note. Run
        ``uptime`` alone takes about 20 s to reach 2^21 core cycles of uptime
    * - the kit's extra DRC rules
-     - passed on the 1.1 GDS in run r21 and on the 1.2 GDS in run r26; not run on 1.0's
+     - passed on the 1.1 GDS in run r21, on the 1.2 GDS in run r26 and on the 1.2.1 GDS in run r30; not run on 1.0's
      - They take half an hour alone on this die. Both decks leave out 1,347
        recommended pad exit markers inside the pad cells, where each bond pad
        meets its I/O cell

@@ -667,6 +667,17 @@ below and ``armed[19]`` (3), none of which changes an output that the
 Interface fixes. Control survivors 100, 102 and 105 were replayed against the
 changed runs and survive, and no test was written for them.
 
+Release 1.2.1's RTL gives the sign-off another draw with the same seed, since
+the fix of design review row B1 adds logic where the draw picks its sites. The
+bench catches 26 of its 30 (runs r28 and r29) and 17 of 20 of the control draw.
+The bar is met by that move of the draw, not by a new test: the new draw holds
+mutant 27, bit 4 of the generator's read phase stuck at 1 in the new re-centre
+near a new V5, which run ``random`` catches, and no longer holds release 1.2's
+mutant 32, ``bip_last`` without its reset, which would still survive for the
+reasons below. Its other survivors are release 1.2's: ``armed[19]`` (3), bank 1
+``A_MEN`` (6), lane 1's request (17) and the bank 0 arbiter's order (22), with the
+numbers of 1.2's list; control survivors 100, 102 and 105 are 1.2's as well.
+
 Four survivors of the whole draw date from release 1.0, and in the
 sign-off's list for release 1.2 they are numbers 6, 17, 22 and 32 (5, 15, 21
 and 31 in runs r16 and r18). None of them changes an output that the Interface

@@ -269,3 +269,21 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 982,251
      - ``r28_signoff_b1.rst``
+   * - r29
+     - release 1.2.1 (commit c44a9f2): ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout, SIGNOFF PASS in both sign-offs; mutants 26 of 30 and 17 of 20
+     - +0.891
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 982,251
+     - ``r29_release_1_2_1.rst``
+   * - r30
+     - the kit's extra DRC rules on the 1.2.1 GDS (``make extra-rules``): PASS in 33 min 38 s, no marker in the project's own geometry
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r30_extra_rules.rst``
