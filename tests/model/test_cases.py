@@ -174,7 +174,7 @@ def test_new_pointers_in_the_wait(monkeypatch):
     assert len(recentres[12]) == 2 and recentres[12][0] < -40 and recentres[12][1] in range(1, 40)
     assert recentres[12][1] - case.pointers[12] < 0
     assert len(recentres[14]) == 2 and recentres[14][0] < -40 and recentres[14][1] in range(1, 40)
-    assert recentres[14][1] - 70 < 0
+    assert recentres[14][1] - case.schedules[14][1].offset < 0
 
 
 def test_follow_on_stalls():

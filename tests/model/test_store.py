@@ -47,6 +47,15 @@ def test_reader_keeps_old_count_until_the_new_v5():
     assert positions[-1] == 0
 
 
+def read_to_writer(reader):
+    # Read up to the write address, giving each address's superframe position
+    positions = {}
+    while reader.read < reader.region.written:
+        address = reader.read
+        positions[address] = reader.next()[1]
+    return positions
+
+
 def near_realignment(distance):
     # A realignment whose V5 is written distance bytes before the re-centre
     region = Region()
@@ -67,10 +76,7 @@ def test_near_recentre_starts_on_the_new_grid(distance):
     assert region.written - v5 == distance
     reader.recentre(near=True)
     assert reader.fill() == distance + 103
-    positions = {}
-    while reader.read < region.written:
-        address = reader.read
-        positions[address] = reader.next()[1]
+    positions = read_to_writer(reader)
 
     # The first V5 read is the new one, and none comes before it
     assert [address for address, position in positions.items() if position == 0] == [v5]
@@ -91,10 +97,7 @@ def test_plain_recentre_counts_the_near_bytes_on_the_new_grid():
     region, reader, v5 = near_realignment(20)
     reader.recentre()
     assert reader.fill() == CENTRE
-    positions = {}
-    while reader.read < region.written:
-        address = reader.read
-        positions[address] = reader.next()[1]
+    positions = read_to_writer(reader)
     assert [address for address, position in positions.items() if position == 0] == [v5 - 104, v5]
 
 
@@ -107,10 +110,7 @@ def test_second_realignment_replaces_the_first():
     second = region.written + 60
     for number in range(61):
         region.write(number, False, realign=region.written in (first, second))
-    positions = {}
-    while reader.read < region.written:
-        address = reader.read
-        positions[address] = reader.next()[1]
+    positions = read_to_writer(reader)
     assert positions[second] == 0
     assert positions[first] == (positions[first - 1] + 1) % 104 != 0
 
