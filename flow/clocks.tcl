@@ -57,25 +57,35 @@ proc clock_sinks {net {gates 1}} {
   return $sinks
 }
 
-# Collect the clock gates that a net reaches through buffers and gates
-proc clock_gates {net} {
-  set gates {}
+# Collect the cells whose input pin passes a test, on a net or behind its buffers
+# The walk goes on through a cell that passes, as through a buffer.
+proc clock_loads {net test} {
+  set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend gates $inst
+    if {[{*}$test $iterm]} {
+      lappend found $inst
     } elseif {![is_buffer $inst]} {
       continue
     }
     set out [output_iterm $inst]
     if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-      lappend gates {*}[clock_gates [$out getNet]]
+      lappend found {*}[clock_loads [$out getNet] $test]
     }
   }
-  return $gates
+  return $found
+}
+
+proc is_gate_clock_pin {iterm} {
+  return [expr {[is_clock_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Collect the clock gates that a net reaches through buffers and gates
+proc clock_gates {net} {
+  return [clock_loads $net is_gate_clock_pin]
 }
 
 proc iterm_name {iterm} {

@@ -23,24 +23,8 @@ proc arrival {pin property} {
   return [format %.4f $value]
 }
 
-# Find the bus clock multiplexers that a net reaches through buffers
-proc bus_muxes_on {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[$inst getName] in $::cts(bus_muxes)} {
-      lappend found $inst
-    } elseif {[is_buffer $inst]} {
-      set out [output_iterm $inst]
-      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-        lappend found {*}[bus_muxes_on [$out getNet]]
-      }
-    }
-  }
-  return $found
+proc is_bus_mux_input {iterm} {
+  return [expr {[[$iterm getInst] getName] in $::cts(bus_muxes)}]
 }
 
 # Name the group of each stagger sink, the gated and bus registers' too
@@ -50,7 +34,7 @@ set group_of [dict create]
 dict for {group mux} [group_muxes] {
   set net [[output_iterm $mux] getNet]
   set sinks [clock_sinks $net]
-  foreach bus_mux [bus_muxes_on $net] {
+  foreach bus_mux [clock_loads $net is_bus_mux_input] {
     lappend sinks {*}[clock_sinks [[output_iterm $bus_mux] getNet]]
   }
   foreach iterm $sinks {
