@@ -121,11 +121,13 @@ proc curve_place {x y} {
 # their split, high in the group tree, and takes hold buffers in shift. Each gate's
 # flops therefore take the curve place of their centre, and follow the curve among
 # themselves.
+array set gate_of {}
 set branch_members {}
 foreach inst $flops {
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
-    dict lappend branch_members [$driver getInst] [center_of $inst]
+    set gate_of($inst) [$driver getInst]
+    dict lappend branch_members $gate_of($inst) [center_of $inst]
   }
 }
 set branch_place {}
@@ -147,9 +149,8 @@ foreach inst $flops {
   }
   set own_place [curve_place {*}[center_of $inst]]
   set branch $own_place
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [dict exists $branch_place [$driver getInst]]} {
-    set branch [dict get $branch_place [$driver getInst]]
+  if {[info exists gate_of($inst)]} {
+    set branch [dict get $branch_place $gate_of($inst)]
   }
   set unit [list $inst]
   if {[info exists follower($inst)]} {
