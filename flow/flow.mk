@@ -8,7 +8,7 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_RESULTS := $(FLOW_DIR)
 
-.PHONY: flow route gds signoff floorplan-check floorplan-cases
+.PHONY: flow route gds signoff floorplan-check floorplan-cases chain-end-offsets
 
 # Run one stage script with its log, by the tool call of tools/tools.mk
 layout-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
@@ -127,6 +127,10 @@ floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
 
 floorplan-cases:
 	python3 scripts/check_floorplan.py --cases tests/cases/floorplan
+
+# Chain heads and tails of the stitch into the sign-off configuration's offset table
+chain-end-offsets: $(FLOW_DIR)/scan_chains.txt
+	python3 scripts/chain_end_offsets.py --chains $< --signoff signoff/$(TOP).toml
 
 # Netlist of the placed design, for the equivalence check of every landing
 $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_resize.odb

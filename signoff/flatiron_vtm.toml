@@ -66,9 +66,12 @@ name = ["u_core.gen_lane*.u_ds1_out.ds1_clk*", "u_core.gen_lane*.u_ds1_out.ds1_d
         "u_core.u_mbist_ctrl.bist_mode*", "u_core.u_mbist_ctrl.status_busy*"]
 reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at output pins in shift (DS1 and status outputs, and the transmit bus registers on group 3) sit in all four groups, and slack holds each of them to the tester's 36 ns strobe time. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
 
-# chain heads behind rx_data[k] and tails ahead of tx_data[k], from scan_chains.txt
-# of the current stitch, but for those that the table above names already; the
-# floorplan check fails when this list and the stitch disagree
+# chain heads behind rx_data[k] and tails ahead of tx_data[k], but for those that the
+# table above names already
+# The table between the two marker lines is generated from the stitch's
+# scan_chains.txt by scripts/chain_end_offsets.py (make chain-end-offsets) and is not
+# edited by hand. The floorplan check fails when it and the stitch disagree.
+# begin generated chain-end offsets
 [[timing.offset]]
 name = ["u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[18]*", "u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[21]*",
         "u_core.gen_lane[1].u_desync_lane.integrator_e2[14]*", "u_core.gen_lane[1].u_desync_lane.integrator_e2[15]*",
@@ -79,6 +82,7 @@ name = ["u_core.gen_lane[0].u_desync_lane.u_bist_integ.read_data[18]*", "u_core.
         "u_core.u_vt_pointer_gen.read_addr[13][2]*", "u_core.u_vt_pointer_gen.read_addr[13][3]*",
         "u_core.u_vt_pointer_interp.v1_byte[9][1]*", "u_core.u_vt_pointer_interp.v1_byte[9][5]*"]
 reason = "the chain heads and tails shift in from the tester's inputs at 30 ns and out to its strobe at 36 ns of the 40 ns shift cycle, while their groups are clocked up to three stagger steps after clk; slack holds each of them to those tester times."
+# end generated chain-end offsets
 
 # board load of 10 pF on every output pad
 [[timing.macro_pin]]
