@@ -611,7 +611,7 @@ def check_scan_offsets(layout, settings, masters, chains):
     if uncovered or stale:
         raise Failure(f"{path.name} gives no offset to {len(uncovered)} chain ends ({', '.join(uncovered[:3])}) "
                       f"and names {len(stale)} flops that are no chain end ({', '.join(stale[:3])}); "
-                      f"the chain ends are {sorted(ends)}")
+                      f"the chain ends are {sorted(ends)}; make chain-end-offsets writes them into the table")
     return f"every one of the {len(ends)} chain heads and tails has an offset, and no other flop of a chain"
 
 
