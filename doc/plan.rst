@@ -287,13 +287,67 @@ centre, where its tree starts. The trunks are sized so that the four groups
 reach their registers within 40 ps of each other in normal operation. The SRAM
 clock pins hang on the register trees beside the macros.
 
-In scan shift group g is ``clk`` delayed by g steps. One step is 13 delay cells,
-3.15 ns at the fast corner and 7.3 ns at the slow corner in the routed layout.
-With 5% early derate and 0.6 ns of group skew the fast step still leaves
-3.15 x 0.95 - 0.6 = 2.39 ns of separation, above the 2.0 ns of the
-requirements. At the slow corner group 3 rises about 24 ns after the pad, and
-its 10 ns pulse ends before the 36 ns strobe. A 14th cell would bring that
-pulse to the 36 ns strobe at the slow corner, so the step was not made longer.
+In scan shift group g is ``clk`` delayed by g steps. One step is a line of 13
+delay cells, which delays the rising edge by 3.25 ns at the fast corner and 7.6 ns
+at the slow corner in the routed layout of release 1.2.1.
+
+The requirements ask for 2.0 ns between the rising edges of neighbouring groups at
+their registers. ``make checks`` measures the separation as the earliest arrival
+in group g+1 with a 5% early derate less the latest arrival in group g with a 5%
+late derate. The derates act on each whole path from the ``clk`` pad, because the
+check removes no common part, so the pad, the shift gate and the g delay lines
+that both groups share count against the separation. With A the arrival at a
+group multiplexer's output without derates (late for group g, early for group
+g+1) and T the tree insertion from there to the registers (the latest in group g,
+the earliest in group g+1), the separation is
+
+.. code-block:: text
+
+   0.95 (A[g+1] - A[g]) - 0.10 A[g] - (1.05 T[g] - 0.95 T[g+1])
+
+The shared part grows with g, and groups 2 and 3 at the fast corner are the closest
+pair. Their terms, from the arrivals of run r29's layout at the fast corner, give
+the 2.101 ns that the check reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - without derates
+     - in the separation
+   * - step between the multiplexer outputs, A[3] - A[2] (early against late, so
+       less than a line's delay), derated early
+     - 3.166 ns
+     - +3.008 ns
+   * - path ahead of group 2's multiplexer, A[2], shared by both groups
+     - 6.923 ns
+     - -0.692 ns
+   * - latest tree insertion of group 2, T[2], derated late
+     - 0.833 ns
+     - -0.875 ns
+   * - earliest tree insertion of group 3, T[3], derated early
+     - 0.695 ns
+     - +0.660 ns
+   * - separation
+     -
+     - 2.101 ns
+
+The same terms give 2.678 ns for groups 0 to 1 and 2.474 ns for groups 1 to 2 at
+the fast corner, and at least 5.059 ns for every pair at the slow corner. The
+layout therefore leaves 0.10 ns over the 2.0 ns that shift needs. That margin is
+used up by 1 ns more ahead of group 2's multiplexer, or by about 0.1 ns more
+between group 2's latest and group 3's earliest tree insertion. The group skew
+limit of 0.6 ns does not by itself protect the separation.
+
+Group 3 also bounds the step from above. At the slow corner its registers see the
+rising edge 24.2 to 27.2 ns after the ``clk`` pad edge with the derates, and its
+registers at the output pins meet the tester's 36 ns strobe with 2.10 ns of setup
+slack in sign-off (``u_mbist_ctrl.bist_mode`` to ``tx_spe``). A 14th cell in each
+line would make group 3 three cells later, about 1.8 ns at the slow corner, and
+leave about 0.3 ns of that slack, so the step was not made longer. The delay cells
+pass a falling edge more slowly than a rising one, and the pulse widens along the
+lines. Group 3's falling edge reaches its registers 37.2 to 37.7 ns after the pad
+edge without derates, after the strobe.
 
 The bus registers take groups 0 (receive) and 3 (transmit) in test mode through
 the bus clock multiplexers and the small trees that the bus clocks need in
