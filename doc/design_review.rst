@@ -37,7 +37,7 @@ for none, and the test or run that covers it.
    * - R3
      - The minimum stagger step leaves no margin for on-chip variation. A 2.6 ns step derated 5% early is 2.47 ns, and less 0.6 ns of group skew it gives 1.87 ns of separation.
      - medium
-     - One step is at least 2.9 ns at the fast corner (about 6.5 ns at the slow corner).
+     - One step is at least 2.9 ns at the fast corner (3.25 ns fast and 7.6 ns slow in release 1.2.1's layout, Design plan, section Clocking).
      - ``make checks``: least separation 2.197 ns, fast corner, groups 2 to 3, with derates.
    * - R4
      - The frequency preset assumed a 7-cycle step. At 3 lanes a lane has 10 slots, and ``7 x count x 2^(32-W)`` starts the DS1 clock at 1.081 MHz, so the 288-byte region overflows in about 2.5 ms.

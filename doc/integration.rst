@@ -731,10 +731,12 @@ its own.
 
 In shift, clock group g takes ``clk`` g delay steps late, so that the chains can
 pass from a later group to an earlier one without lockup latches. One step is
-about 3.15 ns at the fast corner and 7.3 ns at the slow corner (Design plan,
-section Clocking), and the closest edges of two groups were 2.168 ns apart in
-run r17 and 2.213 ns apart in release 1.2's run r25 (fast corner, groups 2 and 3). Group 3 rises about 25 ns after the pad at
-the slow corner, so its pulse ends before the strobe. In capture every group
+3.25 ns at the fast corner and 7.6 ns at the slow corner in release 1.2.1's
+layout (Design plan, section Clocking), and the closest edges of two groups were
+2.101 ns apart in run r29 (fast corner, groups 2 and 3, against the 2.0 ns that
+shift needs). Group 3's registers see the rising edge 24.2 to 27.2 ns after the
+pad edge at the slow corner, and its registers at the output pins meet the 36 ns
+strobe with 2.10 ns of setup slack. In capture every group
 takes ``clk`` directly.
 
 To run a scan test:

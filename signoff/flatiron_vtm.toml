@@ -64,7 +64,7 @@ model = ["views/bondpad_70x70.v"]
 name = ["u_core.gen_lane*.u_ds1_out.ds1_clk*", "u_core.gen_lane*.u_ds1_out.ds1_data*",
         "u_core.u_tx_bus_if.bus_word[8]*", "u_core.u_tx_bus_if.bus_word[9]*",
         "u_core.u_mbist_ctrl.bist_mode*", "u_core.u_mbist_ctrl.status_busy*"]
-reason = "in scan shift the stagger clocks group g g delay steps (about 6.5 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at output pins in shift (DS1 and status outputs, and the transmit bus registers on group 3) sit in all four groups, and slack holds each of them to the tester's 36 ns strobe time. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
+reason = "in scan shift the stagger clocks group g g delay steps (about 7.6 ns at the slow corner) after clk, so that the chains hop only to earlier groups; the registers at output pins in shift (DS1 and status outputs, and the transmit bus registers on group 3) sit in all four groups, and slack holds each of them to the tester's 36 ns strobe time. In normal operation, BIST and capture every group takes clk straight through its multiplexer."
 
 # chain heads behind rx_data[k] and tails ahead of tx_data[k], but for those that the
 # table above names already
