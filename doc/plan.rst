@@ -557,6 +557,7 @@ counts as a top-level buffer.
      - 
      - 3.24
      - 12.73
+     - 
 
 A flop's load rate is the share of its cycles in which D may differ from Q: one minus
 the duty of the net that holds it through its load-enable multiplexer. An idle flop
