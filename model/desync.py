@@ -106,9 +106,11 @@ class Channel:
         else:
             self._start_preset(cycle)
 
-    def _start_preset(self, cycle, recentre=True):
+    def _start_preset(self, cycle, recentre=True, track=False):
         # Re-centre and wait for the next window boundary
-        if recentre:
+        if track:
+            self.reader.recentre_track()
+        elif recentre:
             self.reader.recentre()
         self.destuffer.position = None
         self.buffer = []
@@ -171,7 +173,7 @@ class Channel:
         fill = self.reader.fill()
         self.fills.append(fill)
         if not FILL_LOW <= fill <= FILL_HIGH:
-            self._start_preset(cycle)
+            self._start_preset(cycle, track=True)
             return self.step(cycle)
 
         # Run the loop

@@ -56,6 +56,7 @@ class Reader:
         self.read = 0
         self.phase = 0
         self.pending = None
+        self.passed = None
         self.waiting = False
         region.readers.append(self)
 
@@ -72,14 +73,61 @@ class Reader:
             return
         self.read = self.region.written - CENTRE
         self.phase = (self.region.next_phase() - CENTRE) % SUPERFRAME_BYTES
+        self.passed = None
         if self.pending is not None and not self.read <= self.pending < self.region.written:
             self.pending = None
+
+    def recentre_track(self):
+        """Re-centre a destuffer whose fill has left its window.
+
+        The bytes between the centre and a new V5 still to be read carry the old
+        count, so the read point takes the count that each byte was written on.
+        Distances are taken in read order within the region before the superframe.
+        """
+        written = self.region.written
+        centre = written - CENTRE
+        read_at = self.read % REGION_BYTES
+        centre_at = centre % REGION_BYTES
+        ahead = (centre_at - read_at) % REGION_BYTES
+        behind = centre < self.read
+
+        # Go back no further than a realignment already passed
+        # Its old count is no longer held, so the reader restarts on its V5.
+        if behind and self.passed is not None and self.passed > centre:
+            self.read = self.passed
+            self.phase = 0
+            return
+
+        if self.pending is not None:
+            target_at = self.pending % REGION_BYTES
+            target_ahead = (target_at - read_at) % REGION_BYTES
+
+            # Keep a target after the centre, on the old count
+            if behind or target_ahead > ahead:
+                back = (read_at - centre_at) % REGION_BYTES
+                step = -back if behind else ahead
+                self.phase = (self.phase + step) % SUPERFRAME_BYTES
+                self.read = centre
+                self.passed = None
+                return
+
+            # Consume a target at or before the centre, on the new count
+            self.phase = (centre_at - target_at) % REGION_BYTES % SUPERFRAME_BYTES
+            self.pending = None
+            self.read = centre
+            self.passed = None
+            return
+
+        self.read = centre
+        self.phase = (self.region.next_phase() - CENTRE) % SUPERFRAME_BYTES
+        self.passed = None
 
     def enter(self):
         # Skip the stale bytes behind the write address, then wait for a centre fill
         self.read = self.region.written
         self.phase = self.region.next_phase()
         self.pending = None
+        self.passed = None
         self.waiting = True
 
     def realign(self, address):
@@ -90,6 +138,7 @@ class Reader:
         """Read one byte and return it with its superframe position."""
         if self.pending is not None and self.read == self.pending:
             self.phase = 0
+            self.passed = self.pending
             self.pending = None
         byte = self.region.data[self.read % REGION_BYTES]
         position = self.phase
