@@ -17,6 +17,8 @@ module destuffer (
     input  logic [6:0]  position,
     input  logic        realign_pending,
     input  logic [8:0]  realign_target,
+    input  logic        realign_passed,
+    input  logic        realign_wrapped,
     input  logic [15:0] bit_queue,
     input  logic [4:0]  queue_count,
     input  logic [1:0]  c1_zeros,
@@ -27,6 +29,8 @@ module destuffer (
     output logic [6:0]  next_position,
     output logic        next_realign_pending,
     output logic [8:0]  next_realign_target,
+    output logic        next_realign_passed,
+    output logic        next_realign_wrapped,
     output logic [15:0] next_bit_queue,
     output logic [4:0]  next_queue_count,
     output logic [1:0]  next_c1_zeros,
@@ -55,6 +59,7 @@ module destuffer (
     localparam logic [6:0] SUPERFRAME_LAST = 7'd103;
 
     logic [9:0]  fill_difference;
+    logic        fill_low;
     logic        out_of_window;
     logic        recentre;
     logic        fresh;
@@ -71,6 +76,19 @@ module destuffer (
     logic [4:0]  kept_count;
     logic [8:0]  centre_addr;
     logic [6:0]  centre_position;
+    logic [8:0]  centre_ahead;
+    logic        known_pending;
+    logic [8:0]  known_target;
+    logic [9:0]  target_difference;
+    logic [8:0]  target_ahead;
+    logic        keep_target;
+    logic        consume_target;
+    logic [10:0] own_sum;
+    logic [10:0] centre_sum;
+    logic [7:0]  passed_back;
+    logic [9:0]  passed_difference;
+    logic [8:0]  passed_addr;
+    logic        restart_passed;
     logic [8:0]  start_addr;
     logic [6:0]  start_position;
     logic [1:0]  voted_c1_zeros;
@@ -84,7 +102,8 @@ module destuffer (
         end else begin
             fill = fill_difference[8:0];
         end
-        out_of_window = (fill < FILL_LOW) || (fill > FILL_HIGH);
+        fill_low = (fill < FILL_LOW);
+        out_of_window = fill_low || (fill > FILL_HIGH);
     end
 
     // Release the bit sent at the last step
@@ -245,13 +264,63 @@ module destuffer (
         end else begin
             centre_addr = wr_ptr + CENTRE_FILL;
         end
-        if (wr_phase >= 7'd40) begin
-            centre_position = wr_phase - 7'd40;
+
+        // Measure the centre and the target from the read address in read order
+        // Both distances stay modulo the region until the superframe count is
+        // taken, since 288 is not a whole number of superframes.
+        centre_ahead = fill_low ? fill + CENTRE_FILL : fill - CENTRE_FILL;
+        known_pending = realign_pending || realign_hit;
+        known_target = realign_pending ? realign_target : realign_addr;
+        target_difference = {1'b0, known_target} - {1'b0, rd_addr};
+        target_ahead = target_difference[9] ? target_difference[8:0] + REGION_BYTES : target_difference[8:0];
+
+        // Keep a target after the centre, consume one at or before it
+        // A low fill moves the read point back, so every pending target lies after it.
+        keep_target = known_pending && (fill_low || (target_ahead > centre_ahead));
+        consume_target = known_pending && !keep_target;
+
+        // Take the count at the centre
+        // A kept target leaves the old count, carried from the read address by
+        // fill - 144 bytes, forward or back. A consumed one gives the new count
+        // from its V5, and with none the write side's count is carried back.
+        own_sum = {4'd0, position} + {2'd0, fill} - 11'd144;
+        if (keep_target) begin
+            centre_sum = own_sum;
+        end else if (consume_target) begin
+            centre_sum = {2'd0, centre_ahead - target_ahead};
         end else begin
-            centre_position = wr_phase + 7'd64;
+            centre_sum = {4'd0, wr_phase} - 11'd40;
         end
-        start_addr = fresh ? wr_ptr : centre_addr;
-        start_position = fresh ? wr_phase : centre_position;
+        if (!centre_sum[10] && centre_sum >= 11'd208) begin
+            centre_position = 7'(centre_sum - 11'd208);
+        end else if (!centre_sum[10] && centre_sum >= 11'd104) begin
+            centre_position = 7'(centre_sum - 11'd104);
+        end else if (!centre_sum[10]) begin
+            centre_position = 7'(centre_sum);
+        end else if (centre_sum >= 11'h798) begin
+            centre_position = 7'(centre_sum + 11'd104);
+        end else begin
+            centre_position = 7'(centre_sum + 11'd208);
+        end
+
+        // Restart on a V5 already read after the centre
+        // Its old count is gone, so a low fill goes back no further than the V5,
+        // on position 0. The reader is position + 104 x wrapped bytes past it.
+        passed_back = {1'b0, position} + (realign_wrapped ? 8'd104 : 8'd0);
+        passed_difference = {1'b0, rd_addr} - {2'd0, passed_back};
+        passed_addr = passed_difference[9] ? passed_difference[8:0] + REGION_BYTES : passed_difference[8:0];
+        restart_passed = fill_low && realign_passed && (!realign_wrapped || own_sum < 11'h798);
+
+        if (fresh) begin
+            start_addr = wr_ptr;
+            start_position = wr_phase;
+        end else if (restart_passed) begin
+            start_addr = passed_addr;
+            start_position = '0;
+        end else begin
+            start_addr = centre_addr;
+            start_position = centre_position;
+        end
     end
 
     // Move the read point
@@ -270,6 +339,8 @@ module destuffer (
         next_queue_count = kept_count;
         next_realign_pending = realign_pending;
         next_realign_target = realign_target;
+        next_realign_passed = realign_passed;
+        next_realign_wrapped = realign_wrapped;
         if (realign_hit) begin
             next_realign_pending = 1'b1;
             next_realign_target = realign_addr;
@@ -278,7 +349,9 @@ module destuffer (
             next_rd_addr = start_addr;
             next_position = start_position;
             next_queue_count = '0;
-            next_realign_pending = realign_hit && !fresh;
+            next_realign_pending = !fresh && (realign_hit || (realign_pending && (keep_target || restart_passed)));
+            next_realign_passed = !fresh && restart_passed;
+            next_realign_wrapped = 1'b0;
             next_c1_zeros = 2'd1;
             next_c2_zeros = 2'd1;
         end else if (request) begin
@@ -286,6 +359,15 @@ module destuffer (
             next_position = (byte_pos == SUPERFRAME_LAST) ? '0 : byte_pos + 7'd1;
             if (realign_reached && !(realign_hit && realign_addr != rd_addr)) begin
                 next_realign_pending = 1'b0;
+            end
+
+            // Count superframes after the V5 last read, up to two
+            if (realign_reached) begin
+                next_realign_passed = 1'b1;
+                next_realign_wrapped = 1'b0;
+            end else if (byte_pos == SUPERFRAME_LAST) begin
+                next_realign_passed = realign_passed && !realign_wrapped;
+                next_realign_wrapped = realign_passed && !realign_wrapped;
             end
         end
     end

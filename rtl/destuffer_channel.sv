@@ -13,6 +13,8 @@ module destuffer_channel (
     input  logic [6:0]  next_position,
     input  logic        next_realign_pending,
     input  logic [8:0]  next_realign_target,
+    input  logic        next_realign_passed,
+    input  logic        next_realign_wrapped,
     input  logic [15:0] next_bit_queue,
     input  logic [4:0]  next_queue_count,
     input  logic [1:0]  next_c1_zeros,
@@ -22,6 +24,8 @@ module destuffer_channel (
     output logic [6:0]  position,
     output logic        realign_pending,
     output logic [8:0]  realign_target,
+    output logic        realign_passed,
+    output logic        realign_wrapped,
     output logic [15:0] bit_queue,
     output logic [4:0]  queue_count,
     output logic [1:0]  c1_zeros,
@@ -62,6 +66,8 @@ module destuffer_channel (
             queue_count <= '0;
             c1_zeros <= '0;
             c2_zeros <= '0;
+            realign_passed <= 1'b0;
+            realign_wrapped <= 1'b0;
         end else if (sample) begin
             rd_addr <= next_rd_addr;
             position <= next_position;
@@ -69,6 +75,8 @@ module destuffer_channel (
             queue_count <= next_queue_count;
             c1_zeros <= next_c1_zeros;
             c2_zeros <= next_c2_zeros;
+            realign_passed <= next_realign_passed;
+            realign_wrapped <= next_realign_wrapped;
         end
     end
 

@@ -60,6 +60,8 @@ module desync_lane #(
     logic [6:0]            channel_position [CHANNELS];
     logic                  channel_pending [CHANNELS];
     logic [8:0]            channel_target [CHANNELS];
+    logic                  channel_passed [CHANNELS];
+    logic                  channel_wrapped [CHANNELS];
     logic [15:0]           channel_queue [CHANNELS];
     logic [4:0]            channel_count [CHANNELS];
     logic [1:0]            channel_c1_zeros [CHANNELS];
@@ -82,6 +84,8 @@ module desync_lane #(
     logic [6:0]            sampled_position;
     logic                  sampled_pending;
     logic [8:0]            sampled_target;
+    logic                  sampled_passed;
+    logic                  sampled_wrapped;
     logic [15:0]           sampled_queue;
     logic [4:0]            sampled_count;
     logic [1:0]            sampled_c1_zeros;
@@ -95,6 +99,8 @@ module desync_lane #(
     logic [6:0]            next_position;
     logic                  next_pending;
     logic [8:0]            next_target;
+    logic                  next_passed;
+    logic                  next_wrapped;
     logic [15:0]           next_queue;
     logic [4:0]            next_count;
     logic [1:0]            next_c1_zeros;
@@ -276,6 +282,8 @@ module desync_lane #(
             .next_position        (next_position),
             .next_realign_pending (next_pending),
             .next_realign_target  (next_target),
+            .next_realign_passed  (next_passed),
+            .next_realign_wrapped (next_wrapped),
             .next_bit_queue       (next_queue),
             .next_queue_count     (next_count),
             .next_c1_zeros        (next_c1_zeros),
@@ -285,6 +293,8 @@ module desync_lane #(
             .position             (channel_position[k]),
             .realign_pending      (channel_pending[k]),
             .realign_target       (channel_target[k]),
+            .realign_passed       (channel_passed[k]),
+            .realign_wrapped      (channel_wrapped[k]),
             .bit_queue            (channel_queue[k]),
             .queue_count          (channel_count[k]),
             .c1_zeros             (channel_c1_zeros[k]),
@@ -305,6 +315,8 @@ module desync_lane #(
         sampled_position = '0;
         sampled_pending = 1'b0;
         sampled_target = '0;
+        sampled_passed = 1'b0;
+        sampled_wrapped = 1'b0;
         sampled_queue = '0;
         sampled_count = '0;
         sampled_c1_zeros = '0;
@@ -322,6 +334,8 @@ module desync_lane #(
                 sampled_position = channel_position[k];
                 sampled_pending = channel_pending[k];
                 sampled_target = channel_target[k];
+                sampled_passed = channel_passed[k];
+                sampled_wrapped = channel_wrapped[k];
                 sampled_queue = channel_queue[k];
                 sampled_count = channel_count[k];
                 sampled_c1_zeros = channel_c1_zeros[k];
@@ -350,6 +364,8 @@ module desync_lane #(
         .position             (sampled_position),
         .realign_pending      (sampled_pending),
         .realign_target       (sampled_target),
+        .realign_passed       (sampled_passed),
+        .realign_wrapped      (sampled_wrapped),
         .bit_queue            (sampled_queue),
         .queue_count          (sampled_count),
         .c1_zeros             (sampled_c1_zeros),
@@ -360,6 +376,8 @@ module desync_lane #(
         .next_position        (next_position),
         .next_realign_pending (next_pending),
         .next_realign_target  (next_target),
+        .next_realign_passed  (next_passed),
+        .next_realign_wrapped (next_wrapped),
         .next_bit_queue       (next_queue),
         .next_queue_count     (next_count),
         .next_c1_zeros        (next_c1_zeros),
