@@ -635,6 +635,47 @@ end, with ``count`` the number of bits, ``I`` = (``CHANNELS_PER_LANE`` x ``count
 ``F_nom``) x 2^8, held at its 32-bit limits, and the phase is kept. The window then applies: a fill
 outside 32 to 256 bytes re-centres the destuffer and presets the channel again.
 
+Re-centre. From release 1.3 a re-centre out of the fill window gives every byte
+the superframe position on which the write side wrote it. The read address
+becomes the write address less 144 bytes (R). A realignment that the destuffer
+has not yet reached (its V5 at address A) is kept when A lies after R in read
+order, and the bytes from R to A are read on the old count, so a new V5 written
+1 to 143 bytes before the re-centre starts the new superframe where it was
+written. Distances are taken in read order from the read address P, modulo
+288, before any modulo 104, so you cannot compare the addresses directly
+(288 is not a multiple of 104). With ``own`` the position of the byte at P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - read address
+     - position of the byte at the read address
+   * - no realignment outstanding
+     - R
+     - write side's V5 count less 40, modulo 104
+   * - fill above 256, (A - P) mod 288 > (R - P) mod 288
+     - R, realignment kept
+     - (``own`` + (R - P) mod 288) mod 104
+   * - fill above 256, (A - P) mod 288 <= (R - P) mod 288
+     - R, realignment taken as reached
+     - (R - A) mod 288 mod 104
+   * - fill below 32, realignment outstanding
+     - R, realignment kept
+     - (``own`` - (P - R) mod 288) mod 104
+   * - fill below 32, a V5 already read at A' after R
+     - A'
+     - 0
+
+A fill below 32 moves the read point back by 113 to 144 bytes. Where the
+destuffer has already read the V5 of a realignment (A') that lies after R, the
+bytes before A' carry an older count that the destuffer no longer holds, so it
+re-centres no earlier than A' and starts there at position 0. Its fill is then
+below 144 bytes, and it reads nothing until the fill exceeds 144 bytes, as in
+every preset, so the re-centre does not repeat. The destuffer remembers a V5
+that it has read for 208 bytes, more than the 144 bytes that a re-centre can
+move back. In every case the channel presets again as above.
+
 Memory BIST
 -----------
 
