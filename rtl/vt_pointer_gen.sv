@@ -435,19 +435,13 @@ module vt_pointer_gen (
             eval_moved <= reach && (slot_rd_phase != '0);
             if (recentre && pending_near) begin
                 eval_rd_addr <= near_addr;
+                eval_rd_phase <= 7'd1;
             end else if (recentre) begin
                 eval_rd_addr <= centre_addr;
+                eval_rd_phase <= pending_at_centre ? '0 : centre_phase;
             end else begin
                 eval_rd_addr <= slot_rd_addr;
-            end
-            if (recentre && pending_near) begin
-                eval_rd_phase <= 7'd1;
-            end else if (recentre && !pending_at_centre) begin
-                eval_rd_phase <= centre_phase;
-            end else if (recentre || reach) begin
-                eval_rd_phase <= '0;
-            end else begin
-                eval_rd_phase <= slot_rd_phase;
+                eval_rd_phase <= reach ? '0 : slot_rd_phase;
             end
         end
     end
