@@ -291,6 +291,8 @@ module destuffer (
         end else begin
             centre_sum = {4'd0, wr_phase} - 11'd40;
         end
+        // Bring the sum into the superframe
+        // The sum is signed, from -144 to 246, and 11'h798 is -104.
         if (!centre_sum[10] && centre_sum >= 11'd208) begin
             centre_position = 7'(centre_sum - 11'd208);
         end else if (!centre_sum[10] && centre_sum >= 11'd104) begin
@@ -305,7 +307,8 @@ module destuffer (
 
         // Restart on a V5 already read after the centre
         // Its old count is gone, so a low fill goes back no further than the V5,
-        // on position 0. The reader is position + 104 x wrapped bytes past it.
+        // on position 0. The reader is position + 104 x wrapped bytes past it, so
+        // with wrapped set the V5 lies after the centre only when own_sum < -104.
         passed_back = {1'b0, position} + (realign_wrapped ? 8'd104 : 8'd0);
         passed_difference = {1'b0, rd_addr} - {2'd0, passed_back};
         passed_addr = passed_difference[9] ? passed_difference[8:0] + REGION_BYTES : passed_difference[8:0];
