@@ -291,6 +291,7 @@ module destuffer (
         end else begin
             centre_sum = {4'd0, wr_phase} - 11'd40;
         end
+
         // Bring the sum into the superframe
         // The sum is signed, from -144 to 246, and 11'h798 is -104.
         if (!centre_sum[10] && centre_sum >= 11'd208) begin
