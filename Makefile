@@ -24,6 +24,7 @@ include tools/sim.mk
 include flow/checks.mk
 include tools/lanes.mk
 include tools/gating.mk
+include tools/destuffer.mk
 include flow/views.mk
 
 # Synthesis
@@ -74,12 +75,12 @@ bench-misses:
 # Continuous integration
 # The reference model, the bench on the RTL with coverage and mutants, its listed
 # misses, the reset
-# unit benches, the clock-gate enables against release 1.1, the flow through
+# unit benches, the destuffer unit bench, the clock-gate enables against release 1.1, the flow through
 # placement with its equivalence, early sign-off, the floorplan check and the bad
 # inputs that each own check must fail on
 # The bench group runs beside the other parts, two at a time, since the two share no
 # files and together fit the machine's cores. Each part prints its output when it ends.
-TEST_PARTS := model-test bench-check reset-units bench-misses gating-check early-check equiv-placed \
+TEST_PARTS := model-test bench-check reset-units destuffer-unit bench-misses gating-check early-check equiv-placed \
   floorplan-check floorplan-cases check-cases
 
 test:

@@ -369,8 +369,9 @@ bytes before the re-centre, 144 bytes back would lie more than 103 bytes before
 that V5, on bytes written with the old count. The generator then sets its read
 address 103 bytes before that V5 instead, a fill of 104 to 143 bytes, so that the
 first V5 it sends after the re-centre is the new one, and justifications bring
-the fill back to the centre. The destuffer re-centres 144 bytes back in that case
-too, and counts the bytes before the new V5 from it. When a VT enters NORM (after reset, LOP or AIS) the
+the fill back to the centre. From release 1.3 the destuffer's re-centre in
+tracking counts each byte on the count that it was written with (section
+Desynchronizer). When a VT enters NORM (after reset, LOP or AIS) the
 bytes behind its write address are stale, so each reader instead sets its read
 address to the write address and waits until the fill reaches 144 bytes. The
 generator sends VT AIS and the destuffer sends ones meanwhile. On a realignment each reader keeps its old 104-byte
