@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 stage_begin cts
-load_checkpoint 7_resize
+load_checkpoint 7_spares
 
 set_dont_use $kit(dont_use)
 set_routing_layers -signal $floorplan(min_layer)-$floorplan(max_layer)

@@ -39,10 +39,14 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_pdn.odb flow/place.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/6_scan_stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call layout-stage,flow/scan_stitch.tcl,$(FLOW_DIR)/6_scan_stitch.log)
 
-$(FLOW_DIR)/7_resize.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/6_scan_stitch.odb flow/resize.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_resize.odb: $(FLOW_DIR)/6_scan_stitch.odb flow/resize.tcl $(FLOW_COMMON)
 	$(call layout-stage,flow/resize.tcl,$(FLOW_DIR)/7_resize.log)
 
-$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_resize.odb flow/cts.tcl flow/clocks.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_spares.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/spares.tsv &: $(FLOW_DIR)/7_resize.odb flow/spares.tcl \
+    scripts/spare_islands.py $(FLOW_COMMON)
+	$(call layout-stage,flow/spares.tcl,$(FLOW_DIR)/7_spares.log)
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_spares.odb flow/cts.tcl flow/clocks.tcl $(FLOW_COMMON)
 	$(call layout-stage,flow/cts.tcl,$(FLOW_DIR)/8_cts.log)
 
 $(FLOW_DIR)/9_cts_repair.odb: $(FLOW_DIR)/8_cts.odb flow/cts_repair.tcl $(FLOW_SCENES)
@@ -122,14 +126,21 @@ $(FLOW_DIR)/route_global.png: $(FLOW_DIR)/10_route_global.def flow/picture.tcl f
 	  2>&1 | tee $(FLOW_DIR)/route_global_picture.log
 
 # Checks
-floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt
+floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/spares_placed.txt
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt \
+	  --spares $(FLOW_DIR)/spares.tsv
+
+# Spare cells of the placed and the final layout
+# The reports list every spare where the spare stage put it, or how a later stage
+# changed it; the floorplan check judges them.
+$(FLOW_DIR)/spares_%.txt: $(FLOW_DIR)/%.def $(FLOW_DIR)/spares.tsv scripts/spare_islands.py
+	python3 scripts/spare_islands.py report --def $< --placed $(FLOW_DIR)/spares.tsv --out $@
 
 floorplan-cases:
 	python3 scripts/check_floorplan.py --cases tests/cases/floorplan
 
 # Netlist of the placed design, for the equivalence check of every landing
-$(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_resize.odb
+$(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_spares.odb
 	SIM_DB=$< SIM_OUT=$@ $(call layout-stage,tools/sim/write_netlist.tcl,$(FLOW_DIR)/placed_netlist.log)
 
 # Small picture of the final layout, committed for the README

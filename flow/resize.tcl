@@ -29,8 +29,5 @@ check_placement -verbose
 check_endpoints
 report_placement_timing 7_resize
 
-# Write the layout for the early checks and the picture
-puts "Writing [result_path placed.def]"
-write_def [result_path placed.def]
 save_checkpoint 7_resize
 stage_end

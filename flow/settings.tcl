@@ -146,6 +146,30 @@ set place(mouth_width) 60
 # shortens detailed routing in this kit
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Spare cells
+# Islands of a fixed mix for a later metal-only change, each with its own tie cells
+# and every input tied low, so that a spare flip-flop is held in reset with its
+# clock still. An island's ties drive at most the kit's fanout limit of 8.
+set spares(prefix) spare
+set spares(mix) {
+  sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_2 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_dfrbp_1 2
+}
+set spares(tie) {sg13g2_tielo L_LO}
+set spares(tie_fanout) 8
+set spares(island_rows) 2
+set spares(islands) {54 60}
+# Every register has an island within this Manhattan path around the macros
+set spares(reach) 150
+set spares(channel_sites) 3
+# The planner measures paths on this grid and keeps it as a margin on the reach
+set spares(grid) 10
+set spares(edge_space) 10
+# The fewest islands that reach every register come from a set cover. Its effort
+# is counted in the solver's deterministic time, so that a rerun gives the same islands.
+set spares(solve_effort) 40
+set spares(threads) 4
+
 # Timing margins
 set place(ocv) 0.05
 set place(uncertainty) 0.3
