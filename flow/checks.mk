@@ -18,9 +18,12 @@ check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tool
 # Every check runs, and the target fails if any of them failed
 # The core is sized for 54% at the floorplan, so utilization is judged on the
 # placed design; the clock trees and hold repair add to it later.
-checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt
+checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt \
+    $(FLOW_DIR)/spares_final.txt
 	@status=0; \
 	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt \
+	  --spares $(FLOW_DIR)/spares.tsv --only $(FLOORPLAN_FINAL_RULES) | tee $(CHECKS_DIR)/floorplan_final.txt || status=1; \
 	python3 scripts/check_layout.py --only scan_balance,hold_buffers,supply_feed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR) || status=1; \
 	python3 scripts/check_layout.py --only utilization --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR)/placed || status=1; \
 	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \

@@ -130,6 +130,11 @@ floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt \
 	  --spares $(FLOW_DIR)/spares.tsv
 
+# The final layout's floorplan check, which make checks runs
+# Utilization is judged on the placed design, before fill, and the keep-out check
+# reads the placed layout's wires, not routed ones.
+FLOORPLAN_FINAL_RULES := die,pads,macros,layers,scan_chains,scan_cover,scan_nets,scan_enable,scan_offsets,spares
+
 # Spare cells of the placed and the final layout
 # The reports list every spare where the spare stage put it, or how a later stage
 # changed it; the floorplan check judges them.

@@ -2,7 +2,9 @@
 """Floorplan and scan check."""
 
 import argparse
+import contextlib
 import fnmatch
+import io
 import os
 import re
 import sys
@@ -12,7 +14,7 @@ from pathlib import Path
 
 RULES = [
     "die", "utilization", "keepout", "pads", "macros", "layers",
-    "scan_chains", "scan_cover", "scan_nets", "scan_enable", "scan_offsets",
+    "scan_chains", "scan_cover", "scan_nets", "scan_enable", "scan_offsets", "spares",
 ]
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -618,7 +620,10 @@ def check_scan_offsets(layout, settings, masters, chains):
 def check_scan_cover(layout, settings, masters, chains):
     chains = need_chains(chains)
     scan = {name for name, c in layout.components.items() if c["master"].startswith("sg13g2_sdf")}
-    plain = [name for name, c in layout.components.items() if re.match(r"sg13g2_df", c["master"])]
+    # The spare flops stay off the chains; the spare rule holds them tied
+    spare = re.compile(rf"^{re.escape(settings[('spares', 'prefix')])}_\d+_")
+    plain = [name for name, c in layout.components.items()
+             if re.match(r"sg13g2_df", c["master"]) and not spare.match(name)]
     if plain:
         raise Failure(f"{len(plain)} flops have no scan, such as {plain[0]}")
     listed = {name for chain in chains.values() for _, name in chain["flops"]}
@@ -697,6 +702,21 @@ def check_scan_enable(layout, settings, masters, chains):
     return f"{len(flops)} scan enables fed from {pad} through a buffer tree"
 
 
+def check_spares(layout, settings, masters, chains):
+    import spare_islands
+
+    placed_path = settings.get(("spares", "placed"))
+    placed = spare_islands.read_placed(placed_path) if placed_path else None
+    _, figures, problems = spare_islands.inspect(layout, masters, settings, placed)
+    if problems:
+        raise Failure(problems[0])
+    channels = ", ".join(f"{group} {count}" for group, count in figures["channel_islands"].items())
+    return (f"{figures['islands']} islands of {figures['spares']} spares and {figures['ties']} ties, fixed and tied"
+            + (", where the spare stage put them" if placed is not None else "")
+            + f"; every register within {figures['farthest_um']:.0f} um of one "
+            f"({figures['farthest_centre_um']:.0f} um of its centre); channel islands {channels}")
+
+
 CHECKS = {
     "die": check_die,
     "utilization": check_utilization,
@@ -709,12 +729,15 @@ CHECKS = {
     "scan_nets": check_scan_nets,
     "scan_enable": check_scan_enable,
     "scan_offsets": check_scan_offsets,
+    "spares": check_spares,
 }
 
 
-def run(def_path, chains_path, settings_path, rules, masters, config_path):
+def run(def_path, chains_path, settings_path, rules, masters, config_path, spares_path=None):
     settings = read_settings(settings_path)
     settings[("signoff", "config")] = config_path
+    if spares_path and Path(spares_path).exists():
+        settings[("spares", "placed")] = spares_path
     layout = read_def(def_path)
     chains = read_chains(chains_path) if chains_path and Path(chains_path).exists() else None
     failed = []
@@ -736,9 +759,17 @@ def run_cases(folder, settings_path, masters, config_path):
         rule = (case / "rule").read_text().strip()
         print(f"case {case.name}, rule {rule}")
         config = case / "signoff.toml" if (case / "signoff.toml").exists() else config_path
-        failed = run(case / "layout.def", case / "scan_chains.txt", settings_path, [rule], masters, config)
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            failed = run(case / "layout.def", case / "scan_chains.txt", settings_path, [rule], masters, config,
+                         case / "spares.tsv")
+        print(output.getvalue(), end="")
+        says = (case / "says").read_text().strip() if (case / "says").exists() else ""
         if rule not in failed:
             print(f"WRONG: case {case.name} passed rule {rule}")
+            wrong += 1
+        elif says not in output.getvalue():
+            print(f"WRONG: case {case.name} failed rule {rule} without saying '{says}'")
             wrong += 1
     print(f"{len(cases) - wrong} of {len(cases)} bad inputs failed as they should")
     return wrong == 0
@@ -750,6 +781,7 @@ def main():
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--signoff", default="signoff/flatiron_vtm.toml", help="sign-off configuration with the scan offsets")
+    parser.add_argument("--spares", help="the places the spare stage gave the spare cells")
     parser.add_argument("--only", help="rules to run, parted by commas")
     parser.add_argument("--cases", help="folder of bad inputs that must each fail")
     args = parser.parse_args()
@@ -762,7 +794,9 @@ def main():
     if unknown:
         parser.error(f"unknown rules {unknown}")
     print(f"Checking {args.def_path} and {args.chains}")
-    failed = run(args.def_path, args.chains, args.settings, rules, masters, args.signoff)
+    if args.spares and not Path(args.spares).exists():
+        parser.error(f"no spare listing {args.spares}")
+    failed = run(args.def_path, args.chains, args.settings, rules, masters, args.signoff, args.spares)
     print("floorplan check: " + ("failed " + ", ".join(failed) if failed else "passed"))
     sys.exit(1 if failed else 0)
 
