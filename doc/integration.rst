@@ -773,6 +773,55 @@ and all ones. To run it:
 BIST overwrites the contexts and the store, so normal operation after it must
 start with a reset.
 
+Spare cells
+-----------
+
+From release 1.3 the core holds islands of spare cells for a metal-only change.
+Each island is two rows of 13 spares and four ``sg13g2_tielo`` cells (Design plan,
+section Spare cells). Every input of a spare is tied low by a tie cell of its own
+island, every output is open, and the cells are fixed, kept from repair and on no
+scan chain. A spare flip-flop (``sg13g2_dfrbp_1``) therefore sits in reset with
+its clock tied low and draws no clock power. The spares count in the release's
+cell figures, its utilization and its power and IR figures.
+
+An instance is named ``spare_II_CELL_K``, with the island number II, the cell
+name without ``sg13g2_`` and a number within the island (``spare_07_nand2_2_1``).
+The island's tie nets are ``spare_II_tie_K``. ``build/flow/spares_final.txt``
+lists every spare of the final layout with its cell, island and place, and the
+floorplan check holds the list to the places that the layout gave the spares.
+
+A metal-only change may use them as follows.
+
+* It changes Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias between them
+  (Via1 to Via4, TopVia1 and TopVia2). Every base layer stays as it is, and so do
+  the cells, their places and the fill. The supply grid on TopMetal1 and
+  TopMetal2 may be cut only where a wire must cross it, and must stay in one
+  piece.
+* To use a spare, cut its inputs from the island's tie nets and wire them to the
+  new nets. The tie cells stay, and drive what is left.
+* A spare flip-flop takes its clock from a leaf net of the clock tree of the
+  group whose registers it joins, from a leaf buffer that drives fewer than eight
+  pins, so that it stays within that group's skew. Its reset (RESET_B) goes on
+  the reset net of its neighbours in the same domain, so that it clears and
+  leaves reset with them, and bypasses reset in test mode as they do.
+* A spare flip-flop is on no scan chain. In scan shift the flip-flops of group g
+  take ``clk`` g stagger steps late, and a group-1 leaf clock comes at least
+  2.9 ns after a group-0 leaf clock at the fast corner. A D input that comes from
+  a register of an earlier group would change about 0.4 ns after that group's
+  edge and miss hold at the spare by about 2.5 ns. Disable its D input in shift
+  as the scan flip-flops' are: put the island's ``sg13g2_mux2_1`` in front of D,
+  with the new logic on A0, the flip-flop's own Q on A1 and ``scan_en`` (from a
+  buffer of the scan enable tree, ``scan_enable_*``, that drives fewer than eight
+  pins) on S, so that it
+  holds its state through shift.
+* Its state is not observed in shift and not loaded by it, so in capture it is
+  uncontrolled. Patterns must take it, and what its Q reaches in capture, as
+  unknown.
+* Time the change in every mode and corner, and run the sign-off with a
+  ``[frozen]`` entry that starts from the release's final DEF and keeps
+  ``base_layers``. The spares in use go under its ``except``, since the
+  ``clock_tree`` item counts a flip-flop that joins a tree.
+
 Process monitor keep-out
 ------------------------
 

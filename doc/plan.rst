@@ -278,6 +278,80 @@ empty, which left the windows over the store banks and lanes at 22 to 24% of
 Metal2 to Metal5 (run r08). The GDS step then adds squares of 1 um, 0.42 um
 from wires and other fill, on three offset grids in every window under 27%.
 
+Spare cells
+-----------
+
+The core holds islands of spare cells for a later metal-only change. Every
+island has the same mix, and its own tie cells hold every input low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each island
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_dfrbp_1``
+     - 2
+   * - ``sg13g2_tielo``
+     - 4, for 28 inputs at the kit's fanout limit of 8
+
+The spares are about 2% of the logic cells. Release 1.2.1's netlist has 36,204
+cells besides buffers and ties, and 2% of it is 724, so at 13 spares an island
+the chip needs about 56 islands. The count is held to 54 to 60 islands, which
+is 702 to 780 spares.
+
+Every register must have an island within 150 um, along a Manhattan path that
+goes around the macros. The path is measured to the island's nearest cell. In
+open logic one island then serves a square turned on its corner, of
+2 x 150 x 150 = 45,000 um2. The registers fill about 1.75 mm2 of the core
+(counted in squares of 50 um): the interpreter west of the store, the generator
+east of it, the columns between the lanes north and south of it, and the
+channels. Tiled exactly, that needs 39 islands. The macros' halos, the core edge
+and the keep-out cut those squares short, and a cover of the placed registers of
+release 1.2.1's netlist needs 58 islands, no fewer than 55 by the cover's own
+bound, so the islands stand about 200 um apart. Measured to an island's centre
+instead, a trial on the same netlist found no cover under 61 islands, and the
+cover's bound allowed none under 60, so the nearest cell is the measure.
+
+The lane channels hold the lane pipelines and the store channel the store
+ports, so each gets three island sites of its own, evenly along its middle. A
+lane channel is 703 um long and 135 um between its macros, with rows only in the
+middle 55 um, between the halos. Its sites stand 234 um apart, so no row of the
+channel is more than 117 + 27 = 144 um from a site. The store channel is
+686 um long and the same height, with sites 229 um apart.
+
+An island is two rows of 35.04 um, that is 73 vertical tracks of Metal2 and
+Metal4 (pitch 0.48 um) and 18 horizontal tracks of Metal3 and Metal5 (pitch
+0.42 um). Its four tie nets took 128 um of wire in the routed layout. A lane
+channel has 321 horizontal tracks on each horizontal layer and 1,464 vertical
+tracks on each vertical layer, about 850,000 um of track on Metal2 to Metal5, of
+which the three islands' tie nets take 384 um. Their cells take 795 um2 of the
+channel's 38,700 um2 of rows (2%).
+
+On release 1.2.1's netlist the islands went as follows, the interpreter and
+generator most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - islands
+   * - interpreter, west of the store
+     - 19
+   * - generator, east of the store
+     - 16
+   * - between lanes 0 and 1, north of the store
+     - 5
+   * - between lanes 3 and 2, south of the store
+     - 3
+   * - each lane channel and the store channel
+     - 3 each, 15 in all
+
+No island lies in the process monitor keep-out or within a halo of it.
+
 Clocking
 --------
 
