@@ -2,6 +2,7 @@
 """Clock and DS1 pad timing check."""
 
 import argparse
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -19,6 +20,7 @@ CHANNELS = 28
 CORE_CLOCK = "clk"
 EDGES = ("rise", "fall")
 COLUMNS = ["kind", "clock", "group", "pin", "early_rise", "late_rise", "early_fall", "late_fall"]
+SPARE_CLOCK = re.compile(r"^spare_\d+_dfrbp_1_\d+/CLK$")
 
 
 # Arrivals
@@ -51,6 +53,9 @@ def read_arrivals(folder, mode, corner):
         raise Failure(f"{path.name} is not marked as {mode} mode at the {corner} corner")
     if not rows:
         raise Failure(f"{path.name} lists no pins")
+    # Leave out the spare flip-flops, whose clocks are tied low; the floorplan check's
+    # spare rule holds each of them to its island's tie
+    rows = [row for row in rows if not (row["clock"] == "none" and SPARE_CLOCK.match(row["pin"]))]
     unclocked = [row["pin"] for row in rows if row["kind"] == "register" and row["clock"] == "none"]
     if unclocked:
         raise Failure(f"{len(unclocked)} registers without a clock in {mode} mode, such as {unclocked[0]}")
