@@ -200,6 +200,7 @@ puts "Placed $placed spare and tie cells in $island islands"
 # Make room for the islands
 detailed_placement
 check_placement -verbose
+check_endpoints
 set_placement_margins
 report_placement_timing 7_spares
 
