@@ -8,8 +8,6 @@ import sys
 from collections import Counter, defaultdict, deque
 from pathlib import Path
 
-from ortools.sat.python import cp_model
-
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
 
@@ -182,6 +180,8 @@ def read_plan_input(path):
 
 def plan_islands(data, spares):
     """Reserved sites in each channel, and the fewest islands elsewhere that reach every register."""
+    from ortools.sat.python import cp_model
+
     core = data["core"]
     step = spares["grid"]
     grid = Grid(core, data["macros"].values(), step)
