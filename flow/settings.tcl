@@ -162,7 +162,8 @@ set spares(islands) {54 60}
 # Every register has an island within this Manhattan path around the macros
 set spares(reach) 150
 set spares(channel_sites) 3
-# The planner measures paths on this grid and keeps it as a margin on the reach
+# The plan measures paths on this grid, one step short of the reach, and the
+# floorplan check on half of it
 set spares(grid) 10
 set spares(edge_space) 10
 # The fewest islands that reach every register come from a set cover. Its effort
