@@ -635,6 +635,34 @@ end, with ``count`` the number of bits, ``I`` = (``CHANNELS_PER_LANE`` x ``count
 ``F_nom``) x 2^8, held at its 32-bit limits, and the phase is kept. The window then applies: a fill
 outside 32 to 256 bytes re-centres the destuffer and presets the channel again.
 
+Re-centre in tracking. A re-centre slips the DS1. From the re-centre to the end of
+the preset that follows it the channel sends ones, and its destuffer stays 144 bytes
+behind the write address, since it reads whenever its fill is above 144 bytes. The
+first bit after the ones therefore comes from about 144 bytes behind the write
+address at the end of the preset, and every bit after it is the next payload bit of
+the VT, in order. The bits in between are dropped. With f the fill at the re-centre
+and n the number of bytes written from the re-centre to the end of the preset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bound
+   * - ones
+     - from the re-centre to the end of the preset, at least 2^W cycles
+   * - bytes whose bits are dropped
+     - f - 144 + n, within 2 bytes for bits read but not yet sent
+   * - n
+     - the bytes of 2^W to 2^(W+1) cycles, 272 to 551 at W = 17 (104 bytes a superframe, 105 with a negative justification)
+   * - bits dropped at W = 17
+     - at most those of 696 bytes, 5,568 bits at 8 bits a byte
+
+Since n is at least 272 bytes and f - 144 at least -144, a re-centre never repeats a
+bit. This holds wherever the re-centre falls against a new pointer. The bytes from
+the re-centred read address to a new V5 written k bytes before the re-centre (144 - k
+bytes, k from 1 to 143) are read during the wait and the preset, so their superframe
+position can change the preset's count, but no bit that is sent.
+
 Memory BIST
 -----------
 
