@@ -75,7 +75,7 @@
       "+test=tx_stop",
       "+test=resets",
       "+test=stuffing",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +follow=recentres",
       "+test=scan",
       "+test=uptime",
       "+test=report_phase"

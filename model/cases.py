@@ -214,6 +214,50 @@ def new_pointers_case():
     )
 
 
+# Re-centres of case recentres, below 32 and above 256 bytes, by VT: the stream index
+# of the next byte to be written at the re-centre and the bytes from the new V5 to it.
+# Both were read from the write and realignment addresses of the RTL run with these new
+# pointers in place (release 1.2.1). A new V5 changes the DS1 bits around it, and so
+# the loop and the re-centre, by up to 7 bytes, which is why several VTs try a distance.
+# Below 32 the reader has already passed a V5 written more than 31 bytes back.
+RECENTRE_BELOW = {0: (1048, 1), 1: (1041, 40), 2: (1041, 41), 3: (1041, 103), 4: (1041, 101),
+                  5: (1041, 143), 6: (1041, 144), 16: (1066, 104), 17: (1040, 104), 18: (1043, 138),
+                  19: (1064, 141), 20: (1040, 140), 21: (1060, 138)}
+
+# Above 256 every V5 is still ahead of the reader. VT 14's lies past the region's end
+# from the reader and before the re-centred read address, VT 15's before the end and
+# the re-centred read address after it.
+RECENTRE_ABOVE = {7: (1939, 1), 8: (1939, 40), 9: (1939, 41), 10: (1944, 103), 11: (1939, 104),
+                  12: (1944, 143), 13: (1939, 144), 14: (1944, 196), 15: (1939, 228)}
+
+
+def recentres_case():
+    # Continue the normal stream with its pointers, so that every channel tracks
+    # Each VT of a scenario takes one new pointer whose V5 is written the given number
+    # of bytes before its channel re-centres. The index counts the bytes written to
+    # the VT since it entered NORM at its V2 in frame 9 of the normal stream, so byte
+    # i follows V2 of superframe 2 + i // 104 by i % 104 bytes.
+    entry_superframe = 2
+    earlier = normal_case()
+    pointers = earlier.pointers
+    schedules = {}
+    for recentres in (RECENTRE_BELOW, RECENTRE_ABOVE):
+        for vt, (recentre, distance) in recentres.items():
+            index = recentre - distance
+            superframe = entry_superframe + index // vtp.OFFSETS - earlier.frames // 4
+            schedules[vt] = {superframe: Action("ndf", index % vtp.OFFSETS)}
+    return Case(
+        "recentres", frames=80, seed=7, j1_row=earlier.j1_row, j1_column=earlier.j1_column, pointers=pointers,
+        schedules=schedules, follows="normal",
+    )
+
+
+def new_v5_indices(receiver, pointer):
+    """Stream indices of the V5 bytes that do not follow the given pointer."""
+    return [index for index, (_, is_v5) in enumerate(receiver.written)
+            if is_v5 and index % vtp.OFFSETS != pointer]
+
+
 def overhead_stall(frame, row):
     """Stall of the core side that loses the three overhead bytes of one row."""
     return frame * sts1.FRAME_BYTES + row * sts1.COLUMNS - sts1.RX_FIFO_WORDS, 5
@@ -292,7 +336,7 @@ def offsets_case():
 
 
 CASES = [normal_case, workload_case, pointer_events_case, new_pointers_case, packets_case,
-         stuffing_case, offsets_case]
+         stuffing_case, offsets_case, recentres_case]
 
 
 def case_named(name):

@@ -53,7 +53,7 @@ def test_case_format(fresh, name):
     assert len(info) == 4 + 28 + 28
     frames, size = info[0], info[1]
     assert size == frames * 810
-    assert 24 <= frames <= 64
+    assert 24 <= frames <= 128
 
     # Check the receive stream
     rx = read_hex(folder / "rx.hex")
@@ -257,3 +257,58 @@ def test_offsets_case(built):
         odd_superframes.append([number for number, count in enumerate(counts) if count != 772])
     for channel in range(2, 28):
         assert odd_superframes[channel] != odd_superframes[channel - 2]
+
+
+def test_recentres_case(built):
+    _, earlier, _, _ = built["normal"]
+    _, receivers, _, _ = built["recentres"]
+    case = cases.case_named("recentres")
+    first = cases.earlier_frames(case)
+    assert first == 24
+    scenarios = {**cases.RECENTRE_BELOW, **cases.RECENTRE_ABOVE}
+    assert len(scenarios) == len(cases.RECENTRE_BELOW) + len(cases.RECENTRE_ABOVE)
+
+    # The normal stream is received first, and every VT stays in NORM
+    for vt, receiver in enumerate(receivers):
+        assert [item for item in receiver.events if item[0] < first] == earlier[vt].events
+        assert receiver.state == vtp.NORM
+
+    # Each scenario VT has one new V5, the given distance before its re-centre
+    for vt, receiver in enumerate(receivers):
+        moved = cases.new_v5_indices(receiver, case.pointers[vt])
+        if vt not in scenarios:
+            assert moved == []
+            continue
+        recentre, distance = scenarios[vt]
+        print(f"VT {vt}: new V5 at byte {moved[0]}, re-centre at byte {recentre}, k = {distance}")
+        assert moved[0] == recentre - distance
+
+    # Every distance of the plan is taken below 32 and above 256
+    for recentres in (cases.RECENTRE_BELOW, cases.RECENTRE_ABOVE):
+        assert {1, 40, 41, 103, 104, 143, 144} <= {distance for _, distance in recentres.values()}
+
+
+def read_order(start, address):
+    return (address - start) % 288
+
+
+def test_recentres_above_keep_their_targets_ahead():
+    # With a fill of 257 the reader P is 257 bytes behind the write address W and the
+    # re-centred read address R 144, so every V5 written less than 257 bytes back is ahead
+    for vt, (recentre, distance) in cases.RECENTRE_ABOVE.items():
+        write = recentre % 288
+        reader = (write - 257) % 288
+        target = (recentre - distance) % 288
+        centre = (write - 144) % 288
+        assert 0 < read_order(reader, target) < 257
+        passed = read_order(reader, target) < read_order(reader, centre)
+        assert passed == (distance > 144), f"VT {vt}"
+
+    # VT 15's target lies before the region's end and R after it, where a plain address
+    # compare would keep the target; VT 14's lies past the end, before R
+    write = cases.RECENTRE_ABOVE[15][0] % 288
+    target = (cases.RECENTRE_ABOVE[15][0] - cases.RECENTRE_ABOVE[15][1]) % 288
+    assert target > (write - 144) % 288
+    write = cases.RECENTRE_ABOVE[14][0] % 288
+    target = (cases.RECENTRE_ABOVE[14][0] - cases.RECENTRE_ABOVE[14][1]) % 288
+    assert target < (write - 144) % 288
