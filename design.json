@@ -74,8 +74,8 @@
       "+test=bist",
       "+test=tx_stop",
       "+test=resets",
-      "+test=stuffing",
-      "+test=random +seed=1 +follow=recentres",
+      "+test=stuffing +follow=recentres",
+      "+test=random +seed=1",
       "+test=scan",
       "+test=uptime",
       "+test=report_phase"

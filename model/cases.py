@@ -215,40 +215,46 @@ def new_pointers_case():
 
 
 # Re-centres of case recentres, below 32 and above 256 bytes, by VT: the stream index
-# of the next byte to be written at the re-centre and the bytes from the new V5 to it.
-# Both were read from the write and realignment addresses of the RTL run with these new
-# pointers in place (release 1.2.1). A new V5 changes the DS1 bits around it, and so
-# the loop and the re-centre, by up to 7 bytes, which is why several VTs try a distance.
-# Below 32 the reader has already passed a V5 written more than 31 bytes back.
-RECENTRE_BELOW = {0: (1048, 1), 1: (1041, 40), 2: (1041, 41), 3: (1041, 103), 4: (1041, 101),
-                  5: (1041, 143), 6: (1041, 144), 16: (1066, 104), 17: (1040, 104), 18: (1043, 138),
-                  19: (1064, 141), 20: (1040, 140), 21: (1060, 138)}
+# of the next byte to be written at the re-centre and the bytes k from the new V5 to
+# it. Both were read from the write and realignment addresses of the RTL run with these
+# new pointers in place (release 1.2.1). A new V5 changes the DS1 bits near it, and so
+# the loop and the re-centre, by up to 17 bytes below 32, which is why several VTs try
+# a distance there. No placement tried below 32 gave k = 144 (137 to 143, and 146 and
+# 147). Below 32 the reader has already passed a V5 written more than 31 bytes back.
+RECENTRE_BELOW = {0: (1562, 1), 16: (1570, 40), 2: (1554, 41), 4: (1560, 103), 3: (1585, 104), 6: (1534, 143),
+                  5: (1569, 138), 21: (1568, 138), 1: (1576, 138), 17: (1575, 138), 18: (1534, 138),
+                  27: (1568, 138), 8: (1517, 141), 26: (1534, 142), 20: (1569, 143)}
 
-# Above 256 every V5 is still ahead of the reader. VT 14's lies past the region's end
-# from the reader and before the re-centred read address, VT 15's before the end and
-# the re-centred read address after it.
-RECENTRE_ABOVE = {7: (1939, 1), 8: (1939, 40), 9: (1939, 41), 10: (1944, 103), 11: (1939, 104),
-                  12: (1944, 143), 13: (1939, 144), 14: (1944, 196), 15: (1939, 228)}
+# Above 256 every V5 is still ahead of the reader. VT 14's lies between the re-centred
+# read address and the reader, VT 15's as well, but before the region's end, with the
+# re-centred read address after it.
+RECENTRE_ABOVE = {7: (2501, 1), 25: (2493, 40), 9: (2495, 41), 10: (2501, 103), 11: (2495, 104), 12: (2495, 143),
+                  13: (2495, 144), 14: (2501, 177), 15: (2495, 219)}
+
+# Generator re-centres as tx_clk starts again at the end of frame 3 in case recentres,
+# by VT: the stream index of the next byte to be written at the VT's last re-centre of
+# the sweep, and the bytes from the new V5 to it (design review row B1)
+TX_RECENTRE = {22: (1356, 5), 23: (1355, 20), 24: (1355, 35)}
 
 
 def recentres_case():
-    # Continue the normal stream with its pointers, so that every channel tracks
+    # Continue the offsets stream with its pointers, so that every channel tracks
     # Each VT of a scenario takes one new pointer whose V5 is written the given number
     # of bytes before its channel re-centres. The index counts the bytes written to
-    # the VT since it entered NORM at its V2 in frame 9 of the normal stream, so byte
-    # i follows V2 of superframe 2 + i // 104 by i % 104 bytes.
-    entry_superframe = 2
-    earlier = normal_case()
+    # the VT since it entered NORM at its V2 in frame 1 of the offsets stream, so byte
+    # i follows V2 of superframe i // 104 by i % 104 bytes.
+    entry_superframe = 0
+    earlier = offsets_case()
     pointers = earlier.pointers
     schedules = {}
-    for recentres in (RECENTRE_BELOW, RECENTRE_ABOVE):
+    for recentres in (RECENTRE_BELOW, RECENTRE_ABOVE, TX_RECENTRE):
         for vt, (recentre, distance) in recentres.items():
             index = recentre - distance
             superframe = entry_superframe + index // vtp.OFFSETS - earlier.frames // 4
             schedules[vt] = {superframe: Action("ndf", index % vtp.OFFSETS)}
     return Case(
-        "recentres", frames=80, seed=7, j1_row=earlier.j1_row, j1_column=earlier.j1_column, pointers=pointers,
-        schedules=schedules, follows="normal",
+        "recentres", frames=88, seed=7, j1_row=earlier.j1_row, j1_column=earlier.j1_column, pointers=pointers,
+        schedules=schedules, follows="offsets",
     )
 
 

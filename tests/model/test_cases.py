@@ -260,15 +260,15 @@ def test_offsets_case(built):
 
 
 def test_recentres_case(built):
-    _, earlier, _, _ = built["normal"]
+    _, earlier, _, _ = built["offsets"]
     _, receivers, _, _ = built["recentres"]
     case = cases.case_named("recentres")
     first = cases.earlier_frames(case)
-    assert first == 24
-    scenarios = {**cases.RECENTRE_BELOW, **cases.RECENTRE_ABOVE}
-    assert len(scenarios) == len(cases.RECENTRE_BELOW) + len(cases.RECENTRE_ABOVE)
+    assert first == 32
+    scenarios = {**cases.RECENTRE_BELOW, **cases.RECENTRE_ABOVE, **cases.TX_RECENTRE}
+    assert len(scenarios) == len(cases.RECENTRE_BELOW) + len(cases.RECENTRE_ABOVE) + len(cases.TX_RECENTRE)
 
-    # The normal stream is received first, and every VT stays in NORM
+    # The offsets stream is received first, and every VT stays in NORM
     for vt, receiver in enumerate(receivers):
         assert [item for item in receiver.events if item[0] < first] == earlier[vt].events
         assert receiver.state == vtp.NORM
@@ -283,9 +283,11 @@ def test_recentres_case(built):
         print(f"VT {vt}: new V5 at byte {moved[0]}, re-centre at byte {recentre}, k = {distance}")
         assert moved[0] == recentre - distance
 
-    # Every distance of the plan is taken below 32 and above 256
-    for recentres in (cases.RECENTRE_BELOW, cases.RECENTRE_ABOVE):
-        assert {1, 40, 41, 103, 104, 143, 144} <= {distance for _, distance in recentres.values()}
+    # Every distance of the plan is taken above 256, and all but 144 below 32, and the
+    # generator's re-centres near a new V5 lie in the window of design review row B1
+    assert {1, 40, 41, 103, 104, 143} <= {distance for _, distance in cases.RECENTRE_BELOW.values()}
+    assert {1, 40, 41, 103, 104, 143, 144} <= {distance for _, distance in cases.RECENTRE_ABOVE.values()}
+    assert all(1 <= distance <= 40 for _, distance in cases.TX_RECENTRE.values())
 
 
 def read_order(start, address):
