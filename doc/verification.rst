@@ -23,7 +23,7 @@ You run every command from the repository root.
    * - model tests
      - the reference model, and the committed cases against what the model writes
      - ``make model-test``
-   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random``, ``scan``, ``uptime`` and ``report_phase`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``, ``pointer_events`` sends case ``new_pointers`` straight after its own, ``stuffing`` runs case ``offsets`` after its own, and ``tx_stop`` stops ``tx_clk`` a second time while every VT goes to LOP)
+   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random``, ``scan``, ``uptime`` and ``report_phase`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``, ``pointer_events`` sends case ``new_pointers`` straight after its own, ``stuffing`` runs case ``offsets`` after its own and case ``recentres`` after that, with ``clk`` off its period to re-centre every channel in tracking, and ``tx_stop`` stops ``tx_clk`` a second time while every VT goes to LOP)
      - the chip RTL at its pins, with line and branch coverage and the mutant runs
      - ``make test`` (the sign-off's bench group)
    * - lane unit benches in ``tests/unit/lane``
@@ -653,6 +653,171 @@ Open points:
   transmit check cannot follow.
 * No VT gets a new pointer in NORM in a run with other clock phases or rates
   than those of ``pointer_events``.
+
+Re-centres in tracking
+----------------------
+
+A channel whose fill leaves 32 to 256 bytes in tracking re-centres 144 bytes
+behind the write address, and the Interface (section Desynchronizer) states what
+its DS1 carries across that slip. Release 1.3 changes where the destuffer's
+superframe count stands after such a re-centre near a new pointer (design review
+row B2). The second phase of run ``stuffing`` sends case ``recentres`` straight
+after case ``offsets``, with no reset, and takes every channel out of its window
+twice.
+
+A packet to ``LOOP_GAIN`` cannot do that within a run. The integrator holds at its
+32-bit limits, 1.8% of the nominal word, so a loop made unstable by a large ``ki``
+moves the fill by at most 0.004 bytes a microsecond, and 113 bytes take about 30
+ms. The DS1 rate follows ``clk``, so the bench changes the core clock's period
+instead. The times below are from the start of the case, measured on release
+1.2.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - ``clk`` period
+     - what the channels do
+   * - 0
+     - 10 ns
+     - every channel has tracked since 1.38 ms before the case began; its DS1 up to 1.5 ms must be one run of the case
+   * - 1.5 ms
+     - 8 ns
+     - every fill falls and every channel re-centres with a fill of 31 bytes, 3.47 to 3.80 ms; the presets count from 4.44 ms, and the channels track again at 5.49 ms
+   * - 2.0 ms
+     - 8 ns
+     - ``tx_clk`` stops at the end of frame 3 of the transmit superframe, 2.50 ms, for 200 us (row B1, below)
+   * - 5.65 ms
+     - 10 ns
+     - the fills stay near the centre, so that the next re-centres come where the region's end lies between the reader and the re-centred read address
+   * - 6.55 ms
+     - 15 ns
+     - every fill rises and every channel re-centres with a fill of 257 bytes, 8.14 to 8.20 ms
+   * - 8.45 ms
+     - 10 ns
+     - the presets count from 8.70 ms, the channels track again at 10.01 ms, and the case ends at 11.0 ms
+
+Each VT of a scenario takes one new pointer with NDF, placed so that its new V5
+is written k bytes before its channel re-centres. A new pointer does not change
+how many bytes are written, so a first run without new pointers gave each
+channel's re-centre as a stream index. A new V5 changes the DS1 bits near it, and
+with them the loop, which moved the re-centres below 32 by up to 17 bytes. Four
+more runs placed the pointers again, with several VTs trying each distance, and a
+VT's outcome depends on its own pointer alone. k was read in a scratch run of the
+RTL that printed each channel's read and write addresses and its pending
+realignment at each change of the destuffer's mode. The bench itself sees only the
+pins. The case writer holds each re-centre's stream index and k, and ``make
+model-test`` checks that each new V5 lies k bytes before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - re-centre
+     - VT: k
+     - realignment at the re-centre
+   * - below 32 (fill 31)
+     - 0: 1
+     - pending, the new V5 between the reader and the write address
+   * - below 32
+     - 16: 40, 2: 41, 4: 103, 3: 104, 6 and 20: 143, and 5, 21, 1, 17, 18 and 27: 138, 8: 141, 26: 142
+     - already reached, since the reader is only 31 bytes behind the write address, so the re-centre moves the reader back over the new V5
+   * - above 256 (fill 257)
+     - 7: 1, 25: 40, 9: 41, 10: 103, 11: 104, 12: 143, 13: 144
+     - pending, the new V5 at or after the re-centred read address
+   * - above 256
+     - 14: 177
+     - pending and passed over: the target (address 20) lies between the reader (228) and the re-centred read address (53), past the region's end (design review row Q2 of the plan)
+   * - above 256
+     - 15: 219
+     - pending and passed over across the region's end: the target (260) lies before the end and the re-centred read address (47) after it, where a plain compare of addresses keeps the target
+
+The DS1 monitor holds every two runs of one channel's captured bits that have no
+cut and no fresh start between them to the Interface's statement: no bit of the
+case repeated, at most the bits of 143 + n + 2 bytes dropped at 8 bits a byte (n
+for two preset windows of the run's widest window at 105 bytes a superframe and
+the run's longest ``clk`` period, 7,768 bits in this run), and at least 2^W cycles
+from the last 0 bit before the slip to the first after it. On 1.2.1's RTL the run
+passes with 56 slips checked. Below 32 the slips drop 1,755 to 2,285 bits of the
+case, with 210,819 to 252,203 cycles of ones. Above 256 they drop 3,628 to 3,711
+bits, with 173,054 to 177,002 cycles of ones. No other run has a slip: each
+reports ``0 slips of a re-centre in tracking checked``.
+
+What the DS1 shows of row B2. With a new V5 at A written k bytes before the
+re-centre, 1.2.1's destuffer takes its count from the write side's count less 40,
+which puts count 0 on A again (k - 40 + 144 - k = 104), so only the 144 - k bytes
+before A are read on the wrong count. They are read at the write rate, 0.208 bytes
+a microsecond, from the re-centre on. Below 32 the presets' counts began 0.64 to
+0.97 ms after the re-centres, after 134 to 201 bytes, so no misread byte was
+counted. Above 256 they began 0.50 to 0.54 ms after, after 104 to 112 bytes, so
+that only VT 7 (k = 1) had about 39 misread bytes in its count. Such bytes can
+change a count by at most 16 bits (counted over every placement of up to 143 bytes,
+with both S bits), about 0.8% of the rate at W = 17, less than the count's own
+error of up to 3.5 bytes. No bit that is sent changes, so the case passes on
+1.2.1's RTL, as the Interface's statement allows, and no case is a listed miss.
+With the fix of row B2 in the destuffer (commit 2778c24 of the RTL branch) the run
+passes as well, with all 56 slips at the same cycles, dropping the same bits and
+with the same ones as on 1.2.1's RTL.
+
+The second case of row B1, a generator re-centre 1 to 40 bytes after a new V5 is
+written, is in the same run. At the end of the first frame 3 of the transmit
+superframe after 2.0 ms the bench stops ``tx_clk`` for 200 us. Every generator
+follows its write address while the transmit FIFO stays full, and its last
+re-centre comes as ``tx_clk`` runs again, just before the V1 of frame 0 that
+carries its new pointer with NDF. VTs 22, 23 and 24 have their new V5 written 5,
+20 and 35 bytes before that re-centre (read from the generator's write and
+realignment addresses in a scratch run). On 1.2.1's RTL the run passes, and every
+VT sends NDF within 700 us of the restart. On release 1.2's RTL (that of commit
+c9ce67d, the parent of the fix of row B1) the transmit check fails for VT 22 with
+``VT 22: run of 1764 bytes from V5 matches the case for 0 bytes only (case byte
+57)``, so the pins show that case. VTs 23 and 24 pass there. That fits a generator
+that reads the 26 VT bytes of frame 0 between V1 and V2, so that for k above about
+14 it has passed the byte 104 before the new V5 before the first V5 that its new
+pointer marks. The same run on 1.2 also fails VTs 1, 5, 6, 8, 17, 18, 20, 21, 26
+and 27 in the same way, whose pointer words came before the restart and their V5
+after it, the first case of row B1. Its DS1 slips are those of 1.2.1.
+
+Each new check was seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - message
+   * - no repeated bit
+     - a scratch monitor that captures channel 3's last 600 bits again at its first payload bit after a slip
+     - ``channel 3 repeats 600 bits of the case at a re-centre at cycle 671116``
+   * - ones for at least 2^W cycles
+     - the same, and the destuffer's wait going to LOAD at the window boundary instead of COUNT (scratch RTL)
+     - ``channel 3 sends payload 0 cycles after its last payload before a re-centre, within its preset of 131072``; with the RTL edit ``channel 0 sends payload 69755 cycles after its last payload before a re-centre, within its preset of 131072`` on all 28 channels, and ``channel 7 repeats 18 bits of the case at a re-centre at cycle 720491`` on 6
+   * - at most 143 + n + 2 bytes dropped
+     - the bound without n, 145 bytes
+     - ``channel 0 drops 4218 bits of the case at a re-centre at cycle 1101438, more than 1160``
+
+These were seen with the case's first version, which followed case ``normal`` in
+run ``random``.
+
+What the phase costs and leaves open:
+
+* Run ``stuffing`` simulates 20.7 ms instead of 9.7 ms.
+* ``clk`` at 8 and 15 ns lies outside the 100 MHz of the Interface. The chip runs
+  there in this run with no failing check, but the transmit side and the store are
+  not otherwise checked at those periods. The slip bound takes the run's longest
+  period, which loosens it for the re-centres at other periods.
+* The bench cannot see the write address, so it does not check k itself. A change
+  of the DS1 bits, the loop or the clock phases moves the re-centres by bytes, and
+  then the scratch measurement must be repeated. In run ``random`` the two
+  simulators draw other clock phases for seed 1, and the first version of the case
+  there gave other re-centres in the sign-off's simulator than in the one used for
+  the measurement.
+* Below 32 no placement gave k = 144, and a realignment can be pending only for k
+  below 32, so k = 40 to 143 there have the reader past the new V5 (the plan's
+  case of a reader that has already passed a realignment between R and P). Above
+  256 no fill other than 257 was tried. Q2's fill of 270 is not reached, since the
+  window is checked at every step.
+* The times of the phases are fixed. A change of the loop, the preset or the store
+  can move the re-centres out of their phases, which the run shows as fewer than
+  56 slips checked, but which does not fail it.
 
 Mutant survivors
 ----------------
