@@ -701,7 +701,7 @@ Each VT of a scenario takes one new pointer with NDF, placed so that its new V5
 is written k bytes before its channel re-centres. A new pointer does not change
 how many bytes are written, so a first run without new pointers gave each
 channel's re-centre as a stream index. A new V5 changes the DS1 bits near it, and
-with them the loop, which moved the re-centres below 32 by up to 17 bytes. Four
+with them the loop, which moved the re-centres below 32 by up to 17 bytes. Five
 more runs placed the pointers again, with several VTs trying each distance, and a
 VT's outcome depends on its own pointer alone. k was read in a scratch run of the
 RTL that printed each channel's read and write addresses and its pending
@@ -719,7 +719,7 @@ model-test`` checks that each new V5 lies k bytes before it.
      - 0: 1
      - pending, the new V5 between the reader and the write address
    * - below 32
-     - 16: 40, 2: 41, 4: 103, 3: 104, 6 and 20: 143, and 5, 21, 1, 17, 18 and 27: 138, 8: 141, 26: 142
+     - 16: 40, 2: 41, 4: 103, 3: 104, 6: 143, 8, 20 and 26: 144, and 5, 21, 1 and 17: 138, 27: 140, 18: 142
      - already reached, since the reader is only 31 bytes behind the write address, so the re-centre moves the reader back over the new V5
    * - above 256 (fill 257)
      - 7: 1, 25: 40, 9: 41, 10: 103, 11: 104, 12: 143, 13: 144
@@ -737,8 +737,8 @@ case repeated, at most the bits of 143 + n + 2 bytes dropped at 8 bits a byte (n
 for two preset windows of the run's widest window at 105 bytes a superframe and
 the run's longest ``clk`` period, 7,768 bits in this run), and at least 2^W cycles
 from the last 0 bit before the slip to the first after it. On 1.2.1's RTL the run
-passes with 56 slips checked. Below 32 the slips drop 1,755 to 2,285 bits of the
-case, with 210,819 to 252,203 cycles of ones. Above 256 they drop 3,628 to 3,711
+passes with 56 slips checked. Below 32 the slips drop 1,755 to 2,276 bits of the
+case, with 210,819 to 252,273 cycles of ones. Above 256 they drop 3,628 to 3,709
 bits, with 173,054 to 177,002 cycles of ones. No other run has a slip: each
 reports ``0 slips of a re-centre in tracking checked``.
 
@@ -747,8 +747,8 @@ re-centre, 1.2.1's destuffer takes its count from the write side's count less 40
 which puts count 0 on A again (k - 40 + 144 - k = 104), so only the 144 - k bytes
 before A are read on the wrong count. They are read at the write rate, 0.208 bytes
 a microsecond, from the re-centre on. Below 32 the presets' counts began 0.64 to
-0.97 ms after the re-centres, after 134 to 201 bytes, so no misread byte was
-counted. Above 256 they began 0.50 to 0.54 ms after, after 104 to 112 bytes, so
+0.97 ms after the re-centres, after 132 to 201 bytes, so no misread byte was
+counted. Above 256 they began 0.50 to 0.56 ms after, after 104 to 116 bytes, so
 that only VT 7 (k = 1) had about 39 misread bytes in its count. Such bytes can
 change a count by at most 16 bits (counted over every placement of up to 143 bytes,
 with both S bits), about 0.8% of the rate at W = 17, less than the count's own
@@ -772,9 +772,10 @@ c9ce67d, the parent of the fix of row B1) the transmit check fails for VT 22 wit
 57)``, so the pins show that case. VTs 23 and 24 pass there. That fits a generator
 that reads the 26 VT bytes of frame 0 between V1 and V2, so that for k above about
 14 it has passed the byte 104 before the new V5 before the first V5 that its new
-pointer marks. The same run on 1.2 also fails VTs 1, 5, 6, 8, 17, 18, 20, 21, 26
-and 27 in the same way, whose pointer words came before the restart and their V5
-after it, the first case of row B1. Its DS1 slips are those of 1.2.1.
+pointer marks. The same run on 1.2 also fails the VTs below 32 whose pointer words
+came before the restart and their V5 after it (VTs 1, 5, 6, 8, 17, 18, 20, 21, 26
+and 27 in a run of the case before its last placement), the first case of row B1.
+Its DS1 slips are those of 1.2.1.
 
 Each new check was seen to fail:
 
@@ -810,9 +811,9 @@ What the phase costs and leaves open:
   simulators draw other clock phases for seed 1, and the first version of the case
   there gave other re-centres in the sign-off's simulator than in the one used for
   the measurement.
-* Below 32 no placement gave k = 144, and a realignment can be pending only for k
-  below 32, so k = 40 to 143 there have the reader past the new V5 (the plan's
-  case of a reader that has already passed a realignment between R and P). Above
+* Below 32 a realignment can be pending only for k below 32, so k = 40 to 144
+  there have the reader past the new V5 (the plan's case of a reader that has
+  already passed a realignment between R and P). Above
   256 no fill other than 257 was tried. Q2's fill of 270 is not reached, since the
   window is checked at every step.
 * The times of the phases are fixed. A change of the loop, the preset or the store

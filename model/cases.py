@@ -219,11 +219,11 @@ def new_pointers_case():
 # it. Both were read from the write and realignment addresses of the RTL run with these
 # new pointers in place (release 1.2.1). A new V5 changes the DS1 bits near it, and so
 # the loop and the re-centre, by up to 17 bytes below 32, which is why several VTs try
-# a distance there. No placement tried below 32 gave k = 144 (137 to 143, and 146 and
-# 147). Below 32 the reader has already passed a V5 written more than 31 bytes back.
+# a distance there. Below 32 the reader has already passed a V5 written more than 31
+# bytes back.
 RECENTRE_BELOW = {0: (1562, 1), 16: (1570, 40), 2: (1554, 41), 4: (1560, 103), 3: (1585, 104), 6: (1534, 143),
-                  5: (1569, 138), 21: (1568, 138), 1: (1576, 138), 17: (1575, 138), 18: (1534, 138),
-                  27: (1568, 138), 8: (1517, 141), 26: (1534, 142), 20: (1569, 143)}
+                  8: (1517, 144), 20: (1569, 144), 26: (1534, 144), 5: (1569, 138), 21: (1568, 138),
+                  1: (1570, 138), 17: (1569, 138), 27: (1566, 140), 18: (1534, 142)}
 
 # Above 256 every V5 is still ahead of the reader. VT 14's lies between the re-centred
 # read address and the reader, VT 15's as well, but before the region's end, with the

@@ -283,10 +283,10 @@ def test_recentres_case(built):
         print(f"VT {vt}: new V5 at byte {moved[0]}, re-centre at byte {recentre}, k = {distance}")
         assert moved[0] == recentre - distance
 
-    # Every distance of the plan is taken above 256, and all but 144 below 32, and the
-    # generator's re-centres near a new V5 lie in the window of design review row B1
-    assert {1, 40, 41, 103, 104, 143} <= {distance for _, distance in cases.RECENTRE_BELOW.values()}
-    assert {1, 40, 41, 103, 104, 143, 144} <= {distance for _, distance in cases.RECENTRE_ABOVE.values()}
+    # Every distance of the plan is taken below 32 and above 256, and the generator's
+    # re-centres near a new V5 lie in the window of design review row B1
+    for recentres in (cases.RECENTRE_BELOW, cases.RECENTRE_ABOVE):
+        assert {1, 40, 41, 103, 104, 143, 144} <= {distance for _, distance in recentres.values()}
     assert all(1 <= distance <= 40 for _, distance in cases.TX_RECENTRE.values())
 
 
