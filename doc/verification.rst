@@ -774,7 +774,7 @@ that reads the 26 VT bytes of frame 0 between V1 and V2, so that for k above abo
 14 it has passed the byte 104 before the new V5 before the first V5 that its new
 pointer marks. The same run on 1.2 also fails the VTs below 32 whose pointer words
 came before the restart and their V5 after it (VTs 1, 5, 6, 8, 17, 18, 20, 21, 26
-and 27 in a run of the case before its last placement), the first case of row B1.
+and 27), the first case of row B1.
 Its DS1 slips are those of 1.2.1.
 
 Each new check was seen to fail:
@@ -800,7 +800,9 @@ run ``random``.
 
 What the phase costs and leaves open:
 
-* Run ``stuffing`` simulates 20.7 ms instead of 9.7 ms.
+* Run ``stuffing`` simulates 20.7 ms instead of 9.7 ms. On a busy machine the
+  sign-off's runs took 139 s in all with the case and 108 s without it, on the same
+  day (89 s in run r29), well over the 90 s that the bench had.
 * ``clk`` at 8 and 15 ns lies outside the 100 MHz of the Interface. The chip runs
   there in this run with no failing check, but the transmit side and the store are
   not otherwise checked at those periods. The slip bound takes the run's longest
