@@ -74,7 +74,7 @@
       "+test=bist",
       "+test=tx_stop",
       "+test=resets",
-      "+test=stuffing",
+      "+test=stuffing +follow=recentres",
       "+test=random +seed=1",
       "+test=scan",
       "+test=uptime",

@@ -214,6 +214,56 @@ def new_pointers_case():
     )
 
 
+# Re-centres of case recentres, below 32 and above 256 bytes, by VT: the stream index
+# of the next byte to be written at the re-centre and the bytes k from the new V5 to
+# it. Both were read from the write and realignment addresses of the RTL run with these
+# new pointers in place (release 1.2.1). A new V5 changes the DS1 bits near it, and so
+# the loop and the re-centre, by up to 17 bytes below 32, which is why several VTs try
+# a distance there. Below 32 the reader has already passed a V5 written more than 31
+# bytes back.
+RECENTRE_BELOW = {0: (1562, 1), 16: (1570, 40), 2: (1554, 41), 4: (1560, 103), 3: (1585, 104), 6: (1534, 143),
+                  8: (1517, 144), 20: (1569, 144), 26: (1534, 144), 5: (1569, 138), 21: (1568, 138),
+                  1: (1570, 138), 17: (1569, 138), 27: (1566, 140), 18: (1534, 142)}
+
+# Above 256 every V5 is still ahead of the reader. VT 14's lies between the re-centred
+# read address and the reader, VT 15's as well, but before the region's end, with the
+# re-centred read address after it.
+RECENTRE_ABOVE = {7: (2501, 1), 25: (2493, 40), 9: (2495, 41), 10: (2501, 103), 11: (2495, 104), 12: (2495, 143),
+                  13: (2495, 144), 14: (2501, 177), 15: (2495, 219)}
+
+# Generator re-centres as tx_clk starts again at the end of frame 3 in case recentres,
+# by VT: the stream index of the next byte to be written at the VT's last re-centre of
+# the sweep, and the bytes from the new V5 to it (design review row B1)
+TX_RECENTRE = {22: (1356, 5), 23: (1355, 20), 24: (1355, 35)}
+
+
+def recentres_case():
+    # Continue the offsets stream with its pointers, so that every channel tracks
+    # Each VT of a scenario takes one new pointer whose V5 is written the given number
+    # of bytes before its channel re-centres. The index counts the bytes written to
+    # the VT since it entered NORM at its V2 in frame 1 of the offsets stream, so byte
+    # i follows V2 of superframe i // 104 by i % 104 bytes.
+    entry_superframe = 0
+    earlier = offsets_case()
+    pointers = earlier.pointers
+    schedules = {}
+    for recentres in (RECENTRE_BELOW, RECENTRE_ABOVE, TX_RECENTRE):
+        for vt, (recentre, distance) in recentres.items():
+            index = recentre - distance
+            superframe = entry_superframe + index // vtp.OFFSETS - earlier.frames // 4
+            schedules[vt] = {superframe: Action("ndf", index % vtp.OFFSETS)}
+    return Case(
+        "recentres", frames=88, seed=7, j1_row=earlier.j1_row, j1_column=earlier.j1_column, pointers=pointers,
+        schedules=schedules, follows="offsets",
+    )
+
+
+def new_v5_indices(receiver, pointer):
+    """Stream indices of the V5 bytes that do not follow the given pointer."""
+    return [index for index, (_, is_v5) in enumerate(receiver.written)
+            if is_v5 and index % vtp.OFFSETS != pointer]
+
+
 def overhead_stall(frame, row):
     """Stall of the core side that loses the three overhead bytes of one row."""
     return frame * sts1.FRAME_BYTES + row * sts1.COLUMNS - sts1.RX_FIFO_WORDS, 5
@@ -292,7 +342,7 @@ def offsets_case():
 
 
 CASES = [normal_case, workload_case, pointer_events_case, new_pointers_case, packets_case,
-         stuffing_case, offsets_case]
+         stuffing_case, offsets_case, recentres_case]
 
 
 def case_named(name):
