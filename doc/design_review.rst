@@ -11,7 +11,9 @@ the only input. Rows P1 to P5 come from the review of the plan's release 1.2
 section, and rows G1 to G13 from a review of the clock gating change, made
 before its RTL with the requirements, the plan and the change as the only input,
 working concrete cases through it. Row B1 was found by the chip bench during
-the sign-off of release 1.2, and row B2 by reasoning while fixing it. Each finding below gives the
+the sign-off of release 1.2, and row B2 by reasoning while fixing it. Rows Q1
+to Q5 come from the review of the plan's release 1.3 section, with the
+requirements, the plan and the change as the only input. Each finding below gives the
 case that fails, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
@@ -245,7 +247,17 @@ for none, and the test or run that covers it.
      - Fixed in release 1.2.1. The interpreter keeps the old count in the write phase until the new V5 is written; the candidate, whose count is zero from the new pointer to the next V2, counts down the bytes to it. The generator re-centres 103 bytes before a new V5 written 1 to 40 bytes before the re-centre (a fill of 104 to 143 bytes), so that its first V5 is the new one (Interface, section Elastic store). The clock-gate check compares with release 1.1 with the same fix applied to it. The 1.2 sign-off bench described the window as "V5 written less than 40 bytes before the re-centre"; the model's byte count shows that the failing case's V5 was written about 13 bytes after the re-centre, after the pointer word.
      - Found by the first version of case ``new_pointers`` (VT 12, run ``pointer_events``) during the sign-off of release 1.2: ``VT 12: run of 541 bytes from V5 matches the case for 0 bytes only (case byte 50)``, a listed miss until the fix. Case ``new_pointers`` now holds it for VT 12 and, with a pointer word taken 40 bytes before the re-centre, for VT 14; on release 1.2's RTL the run fails for both VTs (``VT 14: run of 420 bytes from V5 matches the case for 0 bytes only (case byte 88)``) and passes on 1.2.1's. VT 11's V5 is written about 20 bytes before its re-centre, which takes the new re-centre, but its NDF goes out after the reader has passed the byte in question, so the run passes on both RTLs. The model's tests ``test_near_recentre_*`` and ``test_new_pointers_in_the_wait``.
    * - B2
-     - By the RTL, found while fixing row B1: a destuffer that re-centres in TRACK (its fill outside the window) 1 to 40 bytes after the V5 of a new pointer is written counts the 144 bytes behind the write address from the new V5, so it reads the superframe before it, written on the old count, with the C and S bits at the wrong bytes.
+     - By the RTL, found while fixing row B1: a destuffer that re-centres in TRACK (its fill outside the window) after the V5 of a new pointer is written counts the 144 bytes behind the write address from the new V5, so it reads the bytes before that V5, written on the old count, with the C and S bits at the wrong bytes. Row Q1 gives the window (1 to 143 bytes). Every misread byte is read during the wait and preset that follow the re-centre, while the channel sends ones, so the DS1 bits are those of a correct destuffer. Only the preset's bit count changes, by -2 to +17 bits in the model (-1 to +16 in the RTL), up to about 0.8% of the rate, on top of the count's own error of -1.4% to +0.9%.
      - low
-     - Open. The destuffer re-centres only after its fill has left the window, which already slips the DS1 by many bits; the wrong superframe adds up to one superframe of wrong bits to that slip. A fix needs the old count of the realignment's V5 in each lane channel. Not tested.
-     - None.
+     - Fixed in release 1.3. A re-centre out of the fill window keeps a realignment that lies after the new read address in read order and carries the destuffer's own count to that address, takes one at or before it as reached and counts from its V5, and after a fill below 32 starts no earlier than a V5 that the destuffer has read after the new read address (Interface, section Desynchronizer). Two bits a channel hold how far back that V5 lies. The clock-gate check compares with release 1.1 with this fix and that of row B1 applied to it.
+     - ``make destuffer-unit``, which fails on release 1.2.1's destuffer (``fill 270, k = 100: ... position 60 ... want ... position 59, pending 1``) and passes on the fix. The model's tests ``test_recentre.py`` (26 of 39 fail on release 1.2.1's rule). Case ``recentres`` in run ``stuffing`` re-centres every channel in tracking with new pointers placed around it, and the DS1 monitor holds each slip to the Interface; it passes on both releases, as the DS1 bits are the same. ``make gating-check`` fails without the B2 patch.
+   * - Q1
+     - The fault window of row B2 is k = 1 to 143 bytes, not 1 to 40. With a fill of 270 and a new V5 written k = 100 bytes before the write address, the re-centred read address lies 44 bytes before the V5, on bytes written with the old count. Release 1.2.1 takes position 100 - 40 = 60 there, where the old count gives (own + 126) mod 104. At k = 1, 143 bytes are misread.
+     - high
+     - The plan gives the window as k = 1 to 143. The fix of row B2 covers all of it. Row B2 gives what the misread bytes change.
+     - The model's tests at k = 1 to 144 and ``test_row_q1_numbers`` (on release 1.2.1's rule ``assert 60 == 59``), and the destuffer unit bench. Case ``recentres`` places new V5 bytes k = 1, 40, 41, 103, 104, 143 and 144 bytes before re-centres above 256 and below 32, each k read from the RTL (test plan, section Re-centres in tracking).
+   * - Q2
+     - A pending realignment that a re-centre above 256 passes over would get the old count if every pending realignment were kept. With a fill of 270 and the V5 50 bytes ahead of the read address, the new read address is 76 bytes past it, so its position is 76, which release 1.2.1 gives. Across the region's end (read address 250, write address 232, new read address 88, V5 at 270) a plain address compare keeps the realignment, and the reader would realign a lap later on a byte that is no V5.
+     - medium
+     - Distances are taken in read order modulo 288 before any modulo 104. A realignment after the new read address is kept, with the destuffer's own count moved by the distance; one at or before it is taken as reached, with the position (R - A) mod 288 mod 104.
+     - The model's tests ``test_row_q2_*``, which fail on a model that keeps every realignment or compares addresses, and the destuffer unit bench's cases of both. Case ``recentres``: VT 14 re-centres past its V5 (k = 177) and VT 15 across the region's end (V5 at 260, new read address 47).
