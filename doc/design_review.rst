@@ -261,3 +261,18 @@ for none, and the test or run that covers it.
      - medium
      - Distances are taken in read order modulo 288 before any modulo 104. A realignment after the new read address is kept, with the destuffer's own count moved by the distance; one at or before it is taken as reached, with the position (R - A) mod 288 mod 104.
      - The model's tests ``test_row_q2_*``, which fail on a model that keeps every realignment or compares addresses, and the destuffer unit bench's cases of both. Case ``recentres``: VT 14 re-centres past its V5 (k = 177) and VT 15 across the region's end (V5 at 260, new read address 47).
+   * - Q3
+     - No island can be within 150 um of the lane pipelines if islands are barred from the channels that routing needs. A lane channel runs the 703 um length of the context macros' pin edge, so a register at its middle is 351 um along it from either end, and 137 um plus half the channel across a macro. The store channel is alike.
+     - medium
+     - Three island sites are reserved along each lane channel and the store channel, with their tracks counted in the channel's routing, and the reach is measured as a Manhattan path around the macros (Design plan, section Spare cells). The reach is taken to the island's nearest cell: measured to island centres, no cover of 60 islands or fewer was found.
+     - The floorplan check's rule ``spares`` on the placed layout in ``make test`` and on the final layout in ``make checks``: 59 islands, every register within 140 um of one (155 um of its centre), three islands in each lane channel and in the store channel. Its bad input ``spares_register_behind_macro`` fails with a register 144 um from an island straight across a macro and 270 um around it.
+   * - Q4
+     - The spare-cell check in CI would have no input. CI's flow ends at placement, but the report was to be made from the routed database, so every landing's check would fail on a missing report.
+     - medium
+     - A layout stage after placement repair and before the clock tree plans the islands from the placed registers and inserts them placed, fixed and kept from repair. The spare report is written from the placed layout, which CI's flow ends with, and again from the final layout at sign-off.
+     - The floorplan check in ``make test`` (placed) and ``make checks`` (final), and its bad inputs ``spares_flop_clock_on_tree`` and ``spares_moved_by_repair``, which fail with a spare flip-flop clocked from the tree and with a spare moved from its stage's place.
+   * - Q5
+     - A spare flip-flop used by a later change can fail hold in shift. A metal-only change clocks it from a group-1 leaf with its D from a group-0 register. In shift group 1's edge comes at least 2.9 ns later at the fast corner, and the spare has no scan multiplexer, so hold fails by about 2.5 ns for a 0.4 ns path, more than one island's buffer can add.
+     - low
+     - The integration notes (section Spare cells) say that a spare flip-flop taken by a change has its D input disabled in shift through the island's multiplexer, as the scan flip-flops' are, with that reason, that it is on no chain, and that its state is uncontrolled in capture.
+     - The integration notes. The shift constraints and sign-off of the metal-only release will hold it; no such release has been made.
