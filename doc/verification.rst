@@ -846,6 +846,18 @@ reasons below. Its other survivors are release 1.2's: ``armed[19]`` (3), bank 1
 ``A_MEN`` (6), lane 1's request (17) and the bank 0 arbiter's order (22), with the
 numbers of 1.2's list; control survivors 100, 102 and 105 are 1.2's as well.
 
+Release 1.3's draw, with the destuffer's fix of row B2 and the generator's single
+re-centre branch, catches 25 of its 30, one short of the bar. Its survivors are
+``armed[19]`` (3), bank 1 ``A_MEN`` (6), lane 1's request (17), the bank 0
+arbiter's order (22) and ``bip_last`` without its reset (32), which this draw
+holds again. Neither change of release 1.3 reaches the logic of the five. The
+store, its arbiter, the lane requester, the macro wrapper, the interpreter's
+row load and the generator's frame and parity block are those of release
+1.2.1, and the lane's request still waits for its last byte. The reasons below were checked
+again against release 1.3's RTL and still hold, so no pin check can catch any
+of the five and no test was added. The bar is therefore not met on release
+1.3's draw.
+
 Four survivors of the whole draw date from release 1.0, and in the
 sign-off's list for release 1.2 they are numbers 6, 17, 22 and 32 (5, 15, 21
 and 31 in runs r16 and r18). None of them changes an output that the Interface
@@ -982,6 +994,40 @@ earlier or later in silicon, which moves pulses as far as the order of the
 reads does. A test would need a reference that places every DS1 pulse to the
 step, and no pin check was added.
 
+The order also cannot make any reader wait longer than round robin already
+does. A lane asks again only after its last byte has arrived, and the
+generator only after it has finished its word, so no
+reader is served twice within three cycles. A waiting reader is therefore
+passed by each other reader of bank 0 at most once, and both orders refuse it
+for at most 2 cycles, well inside the 5 cycles that the Interface allows. Nor
+can a pin check use the frequency preset. Its count takes a byte when the
+destuffer reads it, and the delay from a write to that read (up to a step for
+the slot and up to 2 cycles for the grant) is not given by the Interface, so a
+byte written just before a window boundary may be counted in either window.
+
+On release 1.3's RTL a copy of the RTL outside the project carried counters on
+bank 0 and a switch to lowest first, and ran all twelve runs both ways. Every
+run passed both ways, with the same number of grants to each reader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank 0, over the twelve runs
+     - round robin
+     - lowest first
+   * - longest refusal (generator, lane 0, lane 1)
+     - 2, 2, 2 cycles
+     - 0, 1, 2 cycles
+   * - grants with all three readers waiting
+     - 53
+     - 47
+   * - grants where the two orders pick different readers
+     - 2,675
+     - none, by construction
+   * - fewest cycles between two grants to one reader (runs ``packets`` and ``stuffing``)
+     - generator 9, lanes 6
+     - generator 10, lanes 6
+
 .. list-table::
    :header-rows: 1
    :widths: 25 50 25
@@ -1001,6 +1047,9 @@ step, and no pin check was added.
    * - 22
      - twin VTs on lanes 0 and 1 at ``kp`` 12 and 15 for 10 ms (run r16); transmit words and DS1 pulses with and without the mutant in ``workload``, ``packets`` and ``stuffing`` (release 1.2)
      - survives, pulses move by one step only
+   * - 22
+     - counters of refusals and grants on bank 0 with each order over the twelve runs (release 1.3)
+     - survives, at most 2 cycles of refusal under either order
 
 No test was added for these four, so they add nothing to the bench's run time.
 
