@@ -287,3 +287,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      -
      - ``r30_extra_rules.rst``
+   * - r31
+     - first whole sign-off of release 1.3 (working copy at afe3f19): SIGNOFF FAIL on mutants (25 of 30), clocks (stale chain-end table, regenerated in ba0b013) and record (figures before release)
+     - +0.914
+     - 0
+     - +0.104
+     - none
+     - 0
+     - 1,022,382
+     - ``r31_signoff_1_3.rst``
