@@ -350,7 +350,12 @@ generator most:
    * - each lane channel and the store channel
      - 3 each, 15 in all
 
-No island lies in the process monitor keep-out or within a halo of it.
+No island lies in the process monitor keep-out or within a halo of it. Release
+1.3's own netlist took 59 islands, 767 spares and 236 tie cells, with every
+register within 140 um of an island's nearest cell (155 um of its centre) and
+three islands in each lane channel and the store channel (run r31). That leaves
+one island below the limit of 60, so an RTL change that spreads the registers
+further can stop the spare stage.
 
 Clocking
 --------
@@ -408,7 +413,9 @@ the 2.101 ns that the check reports:
 
 The same terms give 2.678 ns for groups 0 to 1 and 2.474 ns for groups 1 to 2 at
 the fast corner, and at least 5.059 ns for every pair at the slow corner. The
-layout therefore leaves 0.10 ns over the 2.0 ns that shift needs. That margin is
+layout therefore leaves 0.10 ns over the 2.0 ns that shift needs. Release 1.3's
+layout, with the spare islands, measured 2.075 ns for the same pair (run r31),
+which leaves 0.075 ns. That margin is
 used up by 1 ns more ahead of group 2's multiplexer, or by about 0.1 ns more
 between group 2's latest and group 3's earliest tree insertion. The group skew
 limit of 0.6 ns does not by itself protect the separation.
