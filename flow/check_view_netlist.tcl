@@ -9,10 +9,17 @@ link_design $::env(VIEW_TOP)
 puts "linked [llength [get_cells *]] cells"
 
 # Count the loads of a driver, a pin or an input port
+# A spare cell's output pin has no net at all, so ask the pin for it.
 proc load_count {name} {
   set port [get_ports -quiet $name]
-  set driver [expr {[llength $port] ? $port : [get_pins $name]}]
-  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $port]} {
+    set net [get_nets -quiet -of_objects $port]
+  } else {
+    set net [[get_pins $name] net]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
   if {[llength $net] == 0} {
     return 0
   }
