@@ -25,6 +25,7 @@ include flow/checks.mk
 include tools/lanes.mk
 include tools/gating.mk
 include tools/destuffer.mk
+include tools/store.mk
 include flow/views.mk
 
 # Synthesis
