@@ -30,8 +30,8 @@ You run every command from the repository root.
      - ``desync_lane`` with its context loop, presets and gains, and ``mbist_engine`` on both macro sizes
      - ``tests/unit/lane/run.sh``
    * - store unit benches in ``tests/unit/store``
-     - ``rx_framer``, ``vt_pointer_interp``, ``elastic_store``, ``vt_pointer_gen`` and the path from the receive bytes to the transmit FIFO
-     - ``tests/unit/store/run.sh``
+     - ``rx_framer``, ``vt_pointer_interp``, ``elastic_store``, ``vt_pointer_gen`` and the path from the receive bytes to the transmit FIFO, with the VT state report in D4 to D10
+     - ``make store-units``, or ``tests/unit/store/run.sh`` with the names of the benches to run
    * - reset unit benches in ``tests/unit/reset``
      - ``bus_reset``, both bus FIFOs with the reset synchronizers of ``test_ctrl``; ``start_state``, the chip RTL reset from a start state; and ``start_state_core``, the same with the core alone in reset
      - ``make reset-units``, which ``make test`` runs
@@ -485,6 +485,34 @@ reset, while every VT still sends VT AIS, and its first frame must report
 ``0x55`` and every VT a new pointer with NDF within 1.2 ms. The
 receive side's hold of about 600 us is the one that row T7 gives, and reaches past
 the loss of frame, 500 us after the last C1.
+
+The store unit benches check the report at the ports of its two units.
+``vt_pointer_interp_tb`` reads all seven report bytes after each step and compares
+them with the state that the step leaves. A later step puts one VT of each byte in
+AIS (VTs 0, 5, 10, 15, 16, 21 and 26), so that a field in the wrong place shows.
+``vt_pointer_gen_tb`` gives each report index a byte of its own (``0xA0`` plus the
+index) and wants exactly that byte in D4 to D10 of every frame.
+``store_path_tb`` wants ``0xAA`` in the first frame, ``0x55`` once every VT is in
+NORM except D6 while VT 11 is in AIS (``0x57``, in at least one frame), and never a
+field of ``00``. Each of these checks was seen to fail once on a copy of the bench
+or of the RTL with one fault, and the copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - bench
+     - fault in the copy
+     - how it fails
+   * - ``vt_pointer_gen_tb``
+     - the bench's report source one higher (``0xA1`` plus the index)
+     - ``row 5 column 0 frame 0: a1, expected a0``, and so on all 1,764 report bytes
+   * - ``vt_pointer_interp_tb``
+     - the interpreter's four fields in reverse order in each byte
+     - ``report byte 0 is 57 after AIS on one VT of each byte, expected d5``, and so on all seven bytes of that step
+   * - ``store_path_tb``
+     - the generator's report index one too high
+     - ``report byte 6 of the first frame 00, expected aa``, then D5 shows VT 11 in AIS and D6 never does
 
 Clock-gate enables
 ------------------

@@ -9,6 +9,7 @@ module elastic_store_tb;
 
     logic                    clk = 1'b0;
     logic                    rst_n = 1'b0;
+    logic                    test_enable = 1'b0;
     logic                    bist_stall = 1'b0;
     logic                    wr_valid = 1'b0;
     logic [4:0]              wr_vt = '0;

@@ -16,6 +16,7 @@ module rx_framer_tb;
 
     logic       clk = 1'b0;
     logic       rst_n = 1'b0;
+    logic       test_enable = 1'b0;
     logic       rx_valid = 1'b0;
     logic [7:0] rx_byte = '0;
     logic       rx_byte_spe = 1'b0;

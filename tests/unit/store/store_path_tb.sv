@@ -16,6 +16,7 @@ module store_path_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic test_enable = 1'b0;
 
     // Receive source position
     int rx_credit = 0;
@@ -54,6 +55,8 @@ module store_path_tb;
     logic [8:0]             wr_addr;
     logic [7:0]             wr_byte;
     logic [27:0]            vt_ok;
+    logic [2:0]             report_index;
+    logic [7:0]             report_byte;
     logic [28*9-1:0]        wr_ptr;
     logic [28*7-1:0]        wr_phase;
     logic                   realign_valid;
@@ -83,6 +86,9 @@ module store_path_tb;
     int          just_count [VTS];
     int          locked_ndf [VTS];
     int          payload_bytes = 0;
+    int          report_bytes = 0;
+    int          ais_reports = 0;
+    bit          all_norm = 1'b0;
     int          errors = 0;
 
     always #5 clk = ~clk;
@@ -92,16 +98,16 @@ module store_path_tb;
     vt_pointer_interp u_interp (.*);
 
     elastic_store #(.LANES(LANES)) u_store (
-        .clk, .rst_n, .bist_stall(1'b0),
+        .clk, .rst_n, .test_enable, .bist_stall(1'b0),
         .wr_valid, .wr_vt, .wr_addr, .wr_byte,
         .rd_req, .rd_vt, .rd_addr, .rd_gnt, .rd_valid, .rd_data,
         .bist_mode(1'b0), .bist_start(1'b0), .bist_done, .bist_fail
     );
 
     vt_pointer_gen u_gen (
-        .clk, .rst_n, .rx_live, .tx_full, .tx_side_reset(1'b0), .gen_threshold(5'd4),
+        .clk, .rst_n, .test_enable, .rx_live, .tx_full, .tx_side_reset(1'b0), .gen_threshold(5'd4),
         .packets_good(8'h00), .packets_bad(8'h00),
-        .vt_ok, .wr_ptr, .wr_phase, .realign_valid, .realign_vt, .realign_addr,
+        .vt_ok, .report_index, .report_byte, .wr_ptr, .wr_phase, .realign_valid, .realign_vt, .realign_addr,
         .rd_req(rd_req[0]), .rd_vt(rd_vt[4:0]), .rd_addr(rd_addr[8:0]),
         .rd_gnt(rd_gnt[0]), .rd_valid(rd_valid[0]), .rd_data(rd_data[7:0]),
         .tx_push, .tx_word
@@ -245,11 +251,45 @@ module store_path_tb;
         end
     endtask
 
+    // Check one state report byte
+    // The first frame leaves before any VT can be in NORM. Once every VT is in NORM
+    // only the AIS of AIS_VT may change a byte, and no field is ever 00.
+    task automatic check_report(input int index, input logic [7:0] data);
+        logic [7:0] ais_byte;
+        ais_byte = 8'h55 | (8'h03 << (2 * (3 - AIS_VT % 4)));
+        report_bytes++;
+        if (superframe == 0 && frame == 0) begin
+            if (data != 8'hAA) begin
+                $display("ERROR: report byte %0d of the first frame %h, expected aa", index, data);
+                errors++;
+            end
+        end else if (all_norm) begin
+            if (index == AIS_VT / 4 && data == ais_byte) begin
+                ais_reports++;
+            end else if (data != 8'h55) begin
+                $display("ERROR: superframe %0d frame %0d: report byte %0d %h with every VT in NORM", superframe, frame,
+                         index, data);
+                errors++;
+            end
+        end
+        for (int field = 0; field < 4; field++) begin
+            if (data[2*field +: 2] == 2'b00) begin
+                $display("ERROR: superframe %0d frame %0d: report byte %0d %h has a field 00", superframe, frame,
+                         index, data);
+                errors++;
+                break;
+            end
+        end
+    endtask
+
     // Follow the transmit frame
     always @(posedge clk) begin
         if (tx_push && !tx_full) begin
             int spe_column;
             spe_column = column - 3;
+            if (column < 3 && (row == 5 || row == 6 || (row == 7 && column == 0))) begin
+                check_report((row - 5) * 3 + column, tx_word[7:0]);
+            end
             if (column >= 3 && spe_column != 0 && spe_column != 29 && spe_column != 58) begin
                 int group;
                 int v;
@@ -321,6 +361,7 @@ module store_path_tb;
             $display("ERROR: VTs not in NORM: %h", vt_ok);
             errors++;
         end
+        all_norm = (vt_ok == '1);
         for (int v = 0; v < VTS; v++) begin
             locked_ndf[v] = ndf_count[v];
             just_count[v] = 0;
@@ -374,7 +415,13 @@ module store_path_tb;
             end
         end
 
-        $display("store_path_tb: %0d payload bytes checked", payload_bytes);
+        if (ais_reports == 0) begin
+            $display("ERROR: no report byte showed VT %0d in AIS", AIS_VT);
+            errors++;
+        end
+
+        $display("store_path_tb: %0d payload bytes and %0d report bytes checked, %0d showed VT %0d in AIS",
+                 payload_bytes, report_bytes, ais_reports, AIS_VT);
         if (errors == 0) begin
             $display("PASS store_path_tb");
         end else begin

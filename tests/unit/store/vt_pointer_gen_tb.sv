@@ -20,6 +20,7 @@ module vt_pointer_gen_tb;
 
     logic            clk = 1'b0;
     logic            rst_n = 1'b0;
+    logic            test_enable = 1'b0;
     logic            rx_live = 1'b1;
     logic            tx_full;
     logic            tx_side_reset = 1'b0;
@@ -27,6 +28,8 @@ module vt_pointer_gen_tb;
     logic [7:0]      packets_good = 8'h34;
     logic [7:0]      packets_bad = 8'h12;
     logic [27:0]     vt_ok = '0;
+    logic [2:0]      report_index;
+    logic [7:0]      report_byte;
     logic [28*9-1:0] wr_ptr;
     logic [28*7-1:0] wr_phase;
     logic            realign_valid = 1'b0;
@@ -87,11 +90,17 @@ module vt_pointer_gen_tb;
     int          dec_count [VTS];
     int          ais_bytes = 0;
     int          payload_bytes = 0;
+    int          report_bytes = 0;
     int          errors = 0;
 
     always #5 clk = ~clk;
 
     vt_pointer_gen dut (.*);
+
+    // State report source
+    // Each index gets a byte of its own, so that a byte sent under the wrong index
+    // or in the wrong slot shows.
+    assign report_byte = 8'hA0 + 8'(report_index);
 
     always_comb begin
         for (int v = 0; v < VTS; v++) begin
@@ -298,6 +307,10 @@ module vt_pointer_gen_tb;
                 if (row == 0 && column == 2) expected = 8'h01;
                 if (row == 1 && column == 1) expected = packets_bad;
                 if (row == 1 && column == 2) expected = packets_good;
+                if (row == 5 || row == 6 || (row == 7 && column == 0)) begin
+                    expected = 8'(8'hA0 + (row - 5) * 3 + column);
+                    report_bytes++;
+                end
             end else if (spe_column == 0) begin
                 if (row == 1) expected = bip_last;
                 if (row == 2) expected = 8'h02;
@@ -559,6 +572,11 @@ module vt_pointer_gen_tb;
         end
 
         $display("vt_pointer_gen_tb: %0d payload bytes checked, %0d stale reads", payload_bytes, stale_reads);
+        $display("vt_pointer_gen_tb: %0d report bytes checked", report_bytes);
+        if (report_bytes == 0) begin
+            $display("ERROR: no report byte sent");
+            errors++;
+        end
         errors += stale_reads;
         if (errors == 0) begin
             $display("PASS vt_pointer_gen_tb");

@@ -8,6 +8,10 @@ module vt_pointer_interp_tb;
 
     typedef enum int {NORMAL, INC, DEC, NDF, NEW_POINTER, AIS_WORD, INVALID} action_t;
 
+    localparam logic [1:0] NORM_FIELD = 2'b01;
+    localparam logic [1:0] LOP_FIELD = 2'b10;
+    localparam logic [1:0] AIS_FIELD = 2'b11;
+
     typedef struct {
         action_t action;
         int      value;
@@ -18,6 +22,7 @@ module vt_pointer_interp_tb;
 
     logic            clk = 1'b0;
     logic            rst_n = 1'b0;
+    logic            test_enable = 1'b0;
     logic            rx_live = 1'b1;
     logic            vt_valid = 1'b0;
     logic [4:0]      vt_index = '0;
@@ -30,6 +35,8 @@ module vt_pointer_interp_tb;
     logic [8:0]      wr_addr;
     logic [7:0]      wr_byte;
     logic [27:0]     vt_ok;
+    logic [2:0]      report_index = '0;
+    logic [7:0]      report_byte;
     logic [28*9-1:0] wr_ptr;
     logic [28*7-1:0] wr_phase;
     logic            realign_valid;
@@ -42,6 +49,9 @@ module vt_pointer_interp_tb;
     bit          check_phase [VTS];
     int          last_addr [VTS];
     int          realigns [VTS];
+    bit          ais_source [VTS];
+    logic [1:0]  state_field [VTS];
+    int          report_bytes = 0;
     int          writes = 0;
     int          errors = 0;
     logic [15:0] word;
@@ -81,7 +91,7 @@ module vt_pointer_interp_tb;
                 AIS_WORD: words[v] = 16'hFFFF;
                 default: words[v] = {4'b0110, 2'b00, 10'(pointer[v])};
             endcase
-            if (step.action == AIS_WORD || step.action == NEW_POINTER && pointer[v] != step.value) begin
+            if (step.action == AIS_WORD || ais_source[v] || step.action == NEW_POINTER && pointer[v] != step.value) begin
                 check_phase[v] = 1'b0;
             end
         end
@@ -89,7 +99,7 @@ module vt_pointer_interp_tb;
             for (int row = 0; row < 9; row++) begin
                 for (int group = 0; group < 3; group++) begin
                     for (int v = 0; v < VTS; v++) begin
-                        if (step.action == AIS_WORD) begin
+                        if (step.action == AIS_WORD || ais_source[v]) begin
                             send(v, row, frame, row == 0 && group == 0, 8'hFF);
                         end else if (row == 0 && group == 0) begin
                             case (frame)
@@ -148,6 +158,22 @@ module vt_pointer_interp_tb;
         end
     end
 
+    // Check the seven report bytes against the states in state_field
+    // Byte i carries VTs 4i to 4i + 3 from bit 7 down.
+    task automatic check_report(input string name);
+        for (int i = 0; i < 7; i++) begin
+            logic [7:0] expected;
+            expected = {state_field[4*i], state_field[4*i + 1], state_field[4*i + 2], state_field[4*i + 3]};
+            report_index = 3'(i);
+            #1;
+            report_bytes++;
+            if (report_byte !== expected) begin
+                $display("ERROR: report byte %0d is %h after %s, expected %h", i, report_byte, name, expected);
+                errors++;
+            end
+        end
+    endtask
+
     function automatic step_t make(input action_t action, input int value, input bit ok, input bit realign,
                                    input string name);
         make.action = action;
@@ -164,6 +190,8 @@ module vt_pointer_interp_tb;
             check_phase[v] = 1'b0;
             last_addr[v] = -1;
             realigns[v] = 0;
+            ais_source[v] = 1'b0;
+            state_field[v] = LOP_FIELD;
         end
         steps.push_back(make(NORMAL, 0, 0, 0, "normal pointer in LOP"));
         steps.push_back(make(NDF, 20, 1, 1, "new data flag"));
@@ -194,6 +222,7 @@ module vt_pointer_interp_tb;
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
         repeat (2) @(posedge clk);
+        check_report("reset");
 
         foreach (steps[s]) begin
             int earlier [VTS];
@@ -212,8 +241,28 @@ module vt_pointer_interp_tb;
                     $display("ERROR: VT %0d realigned %0d times in %s", v, realigns[v] - earlier[v], steps[s].name);
                     errors++;
                 end
+                state_field[v] = steps[s].expect_ok ? NORM_FIELD : (steps[s].action == AIS_WORD) ? AIS_FIELD : LOP_FIELD;
             end
+            check_report(steps[s].name);
         end
+
+        // Put one VT of each report byte in AIS, at a field that moves from byte to byte
+        $display("vt_pointer_interp_tb: AIS on VTs 0, 5, 10, 15, 16, 21 and 26");
+        for (int v = 0; v < VTS; v++) begin
+            ais_source[v] = (v % 4 == (v / 4) % 4);
+        end
+        repeat (3) begin
+            send_superframe(make(NORMAL, 0, 1, 0, "normal pointer"));
+        end
+        repeat (4) @(posedge clk);
+        for (int v = 0; v < VTS; v++) begin
+            if (vt_ok[v] == ais_source[v]) begin
+                $display("ERROR: VT %0d ok %0b with AIS sent %0b", v, vt_ok[v], ais_source[v]);
+                errors++;
+            end
+            state_field[v] = ais_source[v] ? AIS_FIELD : NORM_FIELD;
+        end
+        check_report("AIS on one VT of each byte");
 
         $display("vt_pointer_interp_tb: receive frame lost");
         rx_live <= 1'b0;
@@ -222,8 +271,12 @@ module vt_pointer_interp_tb;
             $display("ERROR: VTs still ok after rx_live fell: %h", vt_ok);
             errors++;
         end
+        for (int v = 0; v < VTS; v++) begin
+            state_field[v] = LOP_FIELD;
+        end
+        check_report("loss of the receive frame");
 
-        $display("vt_pointer_interp_tb: %0d writes checked", writes);
+        $display("vt_pointer_interp_tb: %0d writes and %0d report bytes checked", writes, report_bytes);
         if (errors == 0) begin
             $display("PASS vt_pointer_interp_tb");
         end else begin
