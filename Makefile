@@ -76,12 +76,12 @@ bench-misses:
 # Continuous integration
 # The reference model, the bench on the RTL with coverage and mutants, its listed
 # misses, the reset
-# unit benches, the destuffer unit bench, the clock-gate enables against release 1.1, the flow through
+# unit benches, the store and destuffer unit benches, the clock-gate enables against release 1.1, the flow through
 # placement with its equivalence, early sign-off, the floorplan check and the bad
 # inputs that each own check must fail on
 # The bench group runs beside the other parts, two at a time, since the two share no
 # files and together fit the machine's cores. Each part prints its output when it ends.
-TEST_PARTS := model-test bench-check reset-units destuffer-unit bench-misses gating-check early-check equiv-placed \
+TEST_PARTS := model-test bench-check reset-units store-units destuffer-unit bench-misses gating-check early-check equiv-placed \
   floorplan-check floorplan-cases check-cases
 
 test:

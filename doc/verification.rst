@@ -31,7 +31,7 @@ You run every command from the repository root.
      - ``tests/unit/lane/run.sh``
    * - store unit benches in ``tests/unit/store``
      - ``rx_framer``, ``vt_pointer_interp``, ``elastic_store``, ``vt_pointer_gen`` and the path from the receive bytes to the transmit FIFO, with the VT state report in D4 to D10
-     - ``make store-units``, or ``tests/unit/store/run.sh`` with the names of the benches to run
+     - ``make store-units``, which ``make test`` runs, or ``tests/unit/store/run.sh`` with the names of the benches to run
    * - reset unit benches in ``tests/unit/reset``
      - ``bus_reset``, both bus FIFOs with the reset synchronizers of ``test_ctrl``; ``start_state``, the chip RTL reset from a start state; and ``start_state_core``, the same with the core alone in reset
      - ``make reset-units``, which ``make test`` runs
