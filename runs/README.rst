@@ -296,3 +296,21 @@ both in ns; area is the standard-cell area without fill.
      - 0
      - 1,022,382
      - ``r31_signoff_1_3.rst``
+   * - r32
+     - release 1.3 (commit e9a9f46): ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout; SIGNOFF FAIL in the release sign-off on mutants alone (25 of 30 against 26; 17 of 20), the rest passed; not signed off
+     - +0.914
+     - 0
+     - +0.104
+     - none
+     - 0
+     - 1,022,382
+     - ``r32_release_1_3.rst``
+   * - r33
+     - the kit's extra DRC rules on the 1.3 GDS (``make extra-rules``): PASS in 41 min 38 s, no marker in the project's own geometry
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r33_extra_rules.rst``
