@@ -846,8 +846,12 @@ every check passed but the mutant bar, which the bench misses with 25 of 30
 against 26 (README, section Releases). Its pins, timing and procedures are not
 affected by that item. Release 1.2.1 is signed off: run r29 built commit c44a9f2
 from a clean checkout, and both its sign-off and the release sign-off passed.
-It has 1.2's pins, die, pads and procedures; its timing figures are in the
-README's targets table.
+It has 1.2's pins, die, pads and procedures. Release 1.3 (commit e9a9f46, run
+r32) is not signed off: every check of its sign-off passed but the mutant bar,
+which the bench misses with 25 of 30 against 26 on the draw of its RTL (README,
+section Releases). It has 1.2.1's pins, die, pads and procedures, with the
+destuffer's re-centre of design review row B2 and the spare islands below; its
+timing figures are in the README's targets table.
 
 That bench found one fault of release 1.2, which release 1.2.1 fixes (design
 review row B1). In release 1.2, a VT that takes a new pointer with NDF shortly
@@ -867,11 +871,13 @@ of 104 to 143 bytes that justifications then bring back to the centre
 (Interface, section Elastic store). The second case is fixed by that rule and
 by the model's tests; no run shows it at the pins.
 
-The destuffer has a like case, open in release 1.2.1 (design review row B2): a
-destuffer that re-centres 1 to 40 bytes after a new V5 is written reads the
-superframe before it with the C and S bits at the wrong bytes. It re-centres
-only after its fill has left the window, which already slips the DS1, so the
-DS1 output gets up to one superframe more of wrong bits in that slip.
+The destuffer has a like case, fixed in release 1.3 (design review rows B2, Q1
+and Q2). A destuffer of release 1.2.1 that re-centres out of its fill window 1
+to 143 bytes after a new V5 is written reads the bytes before that V5 on the new
+count. All of them are read during the wait and preset that follow the
+re-centre, while the channel sends ones, so the DS1 carries the same bits in
+both releases. The preset's count of DS1 bits can differ by up to about 17 bits,
+about 0.8% of the rate, on top of its own error; whether that can force a second preset was not measured.
 
 A few checks were not run in full. None of them changes the pins, the timing or
 the procedures above.
@@ -883,11 +889,11 @@ the procedures above.
      - figure
      - cause
    * - run time of the chip bench
-     - about 60 s one run after another in releases 1.0 and 1.1, 85 s with 1.2's first bench, about 100 s with the bench of its sign-off, 89 s in release 1.2.1's sign-off (run r29)
+     - about 60 s one run after another in releases 1.0 and 1.1, 85 s with 1.2's first bench, about 100 s with the bench of its sign-off, 89 s in release 1.2.1's sign-off (run r29), 124 s in release 1.3's first sign-off (run r31) and 118 to 134 s in its release build (run r32), where the re-centre case takes run ``stuffing`` from 9.7 to 20.7 ms of simulated time
      - The sign-off asks for 40 s, and reports the excess as a note. Run
        ``uptime`` alone takes about 20 s to reach 2^21 core cycles of uptime
    * - the kit's extra DRC rules
-     - passed on the 1.1 GDS in run r21, on the 1.2 GDS in run r26 and on the 1.2.1 GDS in run r30; not run on 1.0's
+     - passed on the 1.1 GDS in run r21, on the 1.2 GDS in run r26, on the 1.2.1 GDS in run r30 and on the 1.3 GDS in run r33; not run on 1.0's
      - They take half an hour alone on this die. Both decks leave out 1,347
        recommended pad exit markers inside the pad cells, where each bond pad
        meets its I/O cell
