@@ -55,7 +55,7 @@ both in ns; area is the standard-cell area without fill.
      - ``r04_routing.rst``
    * - r05
      - whole sign-off
-     - 
+     -
      -
      - -22.8 (removal, shift)
      -
@@ -314,3 +314,12 @@ both in ns; area is the standard-cell area without fill.
      - 0
      -
      - ``r33_extra_rules.rst``
+   * - r34
+     - release 1.2.1 rebuilt from c44a9f2 (r29's three files) and its power check alone, to compare power by kind and unit with release 1.3: the clock network's 1.21 mW more is 122 more tree cells (+0.98 mW internal) and 1.8% more clock wire (+0.23 mW)
+     -
+     -
+     -
+     -
+     -
+     - 982,251
+     - ``r34_power_1_2_1.rst``

@@ -198,10 +198,11 @@ tied, where the spare stage put them; every register within 140 um of one (155
 um of its centre); channel islands lane 0 3, lane 1 3, lane 2 3, lane 3 3, store
 3``. The sign-off's IR check read 0.51% on VDD and 0.44% on VSS.
 
-Of the 1.84 mW, the clock network takes 1.21 mW (0.57 mW in the top-level
+Of the 1.84 mW, the clock network takes 1.21 mW (0.56 mW in the top-level
 trunks, most of the rest in lanes 1 and 2), combinational logic 0.56 mW and the
-flip-flops 0.08 mW (``doc/power_r32.txt``, by kind and unit). The tree was built anew on a placement that the islands
-and the destuffer's new logic moved; why it drew more was not analysed.
+flip-flops 0.08 mW (``doc/power_r32.txt``, by kind and unit). Run r34 compares
+it with release 1.2.1 unit by unit: the tree has 122 more cells and 1.8% more
+wire.
 
 Bench time
 ----------
@@ -221,8 +222,9 @@ Weaknesses
   it was not analysed.
 * The 59 islands stand one under the plan's largest count of 60, and the reach
   is measured to an island's nearest cell, not its centre (design review row Q3).
-* The clock network's extra 1.21 mW against release 1.2.1 is measured, not
-  explained.
+* The clock network's extra 1.21 mW against release 1.2.1 is traced to 122 more
+  tree cells and 1.8% more clock wire (run r34), but not why the tree builder
+  needed them.
 * The bench weaknesses of case ``recentres`` are listed in the test plan (section
   Re-centres in tracking): ``clk`` runs off its period there, the bench does not
   check k itself, and a case that moves its re-centres out of their phases shows
