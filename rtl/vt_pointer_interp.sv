@@ -119,6 +119,7 @@ module vt_pointer_interp (
     logic        is_v1;
     logic        is_v2;
     logic        is_v3;
+    logic [6:0]  steady_phase;
 
     // Select the VT of the incoming byte
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,6 +184,9 @@ module vt_pointer_interp (
         is_v2 = sel_first && (sel_frame == 2'd1);
         is_v3 = sel_first && (sel_frame == 2'd2);
 
+        // Write phase of the byte after V2 under the pointer in use
+        steady_phase = (sel_pointer == '0) ? '0 : SUPERFRAME - sel_pointer;
+
         // The byte written next is the V5 of a new pointer
         new_v5 = sel_armed && (sel_candidate == '0);
     end
@@ -217,6 +221,10 @@ module vt_pointer_interp (
                 end else if (ndf_normal && size_ok && (sel_state == NORM) && (flipped == '0)) begin
                     next_candidate_count = '0;
                     next_invalid_count = '0;
+                    // The pointer in use puts the next V5 at the offset, so the byte
+                    // after V2 is at phase 104 - offset. A write phase that disagrees,
+                    // after bytes lost to the receive FIFO, is re-based there.
+                    realign_now = !sel_armed && (sel_write_phase != steady_phase);
                 end else if (ndf_normal && size_ok && (sel_state == NORM)
                              && (i_flips >= 3'd3) && (d_flips <= 3'd2)) begin
                     next_candidate_count = '0;
