@@ -661,6 +661,7 @@ module desync_lane #(
     assign write_addr = 8'(write_slot);
 
     sram_2p_256x32 u_ctx_phase (
+        .rst_n       (rst_n),
         .a_clk       (clk),
         .a_men       (read_enable),
         .a_wen       (1'b0),
@@ -693,6 +694,7 @@ module desync_lane #(
     );
 
     sram_2p_256x32 u_ctx_integ (
+        .rst_n       (rst_n),
         .a_clk       (clk),
         .a_men       (read_enable),
         .a_wen       (1'b0),

@@ -1,6 +1,8 @@
 // Store bank macro wrapper
 
 module sram_2p_1024x32 (
+    // Core reset, read only by the idle-rule assertion
+    input  logic        rst_n,
     input  logic        a_clk,
     input  logic        a_men,
     input  logic        a_wen,
@@ -71,13 +73,16 @@ module sram_2p_1024x32 (
 
     // Check the idle rule around a BIST switch
     // The macro multiplexes its clocks and controls on A_BIST_EN and B_BIST_EN, so an
-    // enabled port while that select moves can glitch a write into the array.
+    // enabled port while that select moves can glitch a write into the array. A reset
+    // clears the enables at once and gives no idle cycles; the chip writes the arrays
+    // anew before it reads them, so a switch made by the reset is not checked.
     logic any_men;
 
     assign any_men = a_men | b_men | a_bist_men | b_bist_men;
 
     bist_switch_idle : assert property (
-        @(posedge a_clk) ((bist_en ^ $past(bist_en)) !== 1'b1) || (!any_men && !$past(any_men))
+        @(posedge a_clk) disable iff (!rst_n)
+        ((bist_en ^ $past(bist_en)) !== 1'b1) || (!any_men && !$past(any_men))
     );
 
 endmodule

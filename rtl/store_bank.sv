@@ -97,6 +97,7 @@ module store_bank (
     // Port A read data is not used.
     /* verilator lint_off PINCONNECTEMPTY */
     sram_2p_1024x32 u_sram (
+        .rst_n       (rst_n),
         .a_clk       (clk),
         .a_men       (a_men),
         .a_wen       (1'b1),

@@ -43,6 +43,7 @@ module mbist_engine_tb #(
     // Pick the macro of this size
     if (ADDR_BITS == 10) begin : g_bank
         sram_2p_1024x32 u_ram (
+            .rst_n,
             .a_clk(clk), .a_men(1'b0), .a_wen(1'b0), .a_ren(1'b0), .a_addr('0), .a_din('0), .a_bm('0), .a_dout,
             .b_clk(clk), .b_men(1'b0), .b_wen(1'b0), .b_ren(1'b0), .b_addr('0), .b_din('0), .b_bm('0), .b_dout,
             .bist_en,
@@ -51,6 +52,7 @@ module mbist_engine_tb #(
         );
     end else begin : g_context
         sram_2p_256x32 u_ram (
+            .rst_n,
             .a_clk(clk), .a_men(1'b0), .a_wen(1'b0), .a_ren(1'b0), .a_addr('0), .a_din('0), .a_bm('0), .a_dout,
             .b_clk(clk), .b_men(1'b0), .b_wen(1'b0), .b_ren(1'b0), .b_addr('0), .b_din('0), .b_bm('0), .b_dout,
             .bist_en,
