@@ -601,7 +601,8 @@ pin is then 0 and the receive bytes are dropped, and once ``clk`` runs the core
 starts as after a pin reset, with every channel enabled and its registers at
 their reset values. Write your configuration packets again after such a reset
 (Interface, section Reset). Every register takes its reset value. The SRAMs keep whatever they
-held, and the chip does not use it before it writes them anew. In test mode the
+held, or part of it after a reset during BIST, and the chip does not use it
+before it writes them anew. In test mode the
 reset synchronizers are bypassed, so ``rst_n`` resets and releases every
 register at once.
 

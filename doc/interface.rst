@@ -168,7 +168,12 @@ third edge after the read.
 
 A lost byte is missing from the framer's count. F1 is then taken from the 90th
 byte received after C1, whatever its ``rx_spe``, and the VT bytes of the rest of
-the frame shift by the bytes lost, until the next C1 and J1.
+the frame shift by the bytes lost, until the next C1 and J1. Each VT's V5 count
+then stays off until its next realignment. A pointer word that repeats the
+pointer in use while the VT's byte count puts V5 elsewhere is taken as one, so
+from the VT's next such word on its V5 is where the received pointer puts it
+again. The destuffer follows that realignment, and the generator sends a new
+pointer after it, since V5 moves.
 
 Transmit bus
 ------------
@@ -177,6 +182,10 @@ All outputs change on the rising edge of ``tx_clk`` and are valid 12 ns after
 it at the latest. One byte leaves in every ``tx_clk`` cycle, in a fixed frame
 that the chip generates itself: the SPE is locked to the transport overhead,
 J1 is at row 1, column 4, and ``tx_spe`` is 1 on columns 4 to 90 of every row.
+While ``clk`` is stopped, the bytes in the transmit FIFO leave first. Once it is
+empty, every ``tx_clk`` cycle carries ``0x00`` with ``tx_spe`` and ``tx_c1j1v1``
+at 0. When ``clk`` runs again the frame goes on where it stopped, so that frame is
+longer than 810 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +238,10 @@ of reset. One step adds the channel's frequency word to its 32-bit
 phase accumulator, and a carry out of bit 31 sends one DS1 bit.
 
 A disabled channel keeps both pins at 0. An enabled channel sends all ones
-(DS1 AIS) while it is in its frequency preset, at the nominal rate, and while
-its VT is not in the normal pointer state, at the rate it was tracking
-(``F_nom`` plus the integrator, with the phase error taken as 0).
+(DS1 AIS) while it is in its frequency preset, at the nominal rate, and from its
+second step after its VT leaves the normal pointer state, at the rate it was
+tracking (``F_nom`` plus the integrator, with the phase error taken as 0). Its
+first step after the VT leaves that state may still send one payload bit.
 
 A channel starts afresh when it is enabled and when its VT enters NORM. It then
 sends ones while its store region takes 144 new bytes (0.69 ms), waits for its
@@ -262,8 +272,11 @@ four consecutive frames:
 
 The decoder hunts for ``0x7E`` in F1. A packet with a good CRC writes its
 register and counts in the transmit F1 byte, and one with a bad CRC is dropped
-and counts in the transmit E1 byte. A write to an unused address is accepted
-and counted, and changes nothing. After a packet the decoder hunts again from
+and counts in the transmit E1 byte. The decoder also hunts again when 2^14
+``clk`` cycles (164 us) pass without an F1 byte. A packet whose F1 bytes are
+parted by a stop of ``rx_clk`` of more than about 39 us, or by a loss of the
+receive frame, is therefore dropped and counted in neither E1 nor F1. A write to
+an unused address is accepted and counted, and changes nothing. After a packet the decoder hunts again from
 the next frame. F1 bytes in frames in which the receive domain is in reset are
 not seen. A register write takes effect in the core within 4 us of the end of
 the frame that carried byte 3.
@@ -327,7 +340,7 @@ bits must be 11. Each VT is evaluated once a superframe, on its V2 byte.
      - new pointer at once, enter NORM, realign
    * - normal NDF, size 11, offset equal to the current pointer
      - NORM
-     - no change
+     - no change, or realign if the VT's byte count puts V5 elsewhere (see `Receive bus`_)
    * - normal NDF, size 11, at least 3 of 5 I bits inverted against the current pointer, at most 2 D bits
      - NORM
      - increment: the stuff byte after V3 carries no payload, pointer + 1 modulo 104
@@ -344,9 +357,11 @@ bits must be 11. Each VT is evaluated once a superframe, on its V2 byte.
      - any
      - every VT enters LOP
 
-While a VT is in LOP or AIS, nothing is written to its store region. Realign
-means that the V5 byte at the new offset starts a new alignment, and the store
-readers switch to it when they reach that byte (see `Elastic store`_).
+An all-ones word short of the third in a row neither counts toward the eight
+invalid words nor ends their run. While a VT is in LOP or AIS, nothing is written
+to its store region. Realign means that the V5 byte at the new offset starts a
+new alignment, and the store readers switch to it when they reach that byte (see
+`Elastic store`_).
 
 Elastic store
 -------------
@@ -422,16 +437,28 @@ generator follows a transmit clock that differs from the receive rate by up to
 0.24%. A larger offset drives the fill out of its window and re-centres the
 VT with NDF.
 
-The NDF bits are 0110, and 1001 for one superframe after a new pointer. A new
-pointer is sent after each re-centre of the generator and after each
-realignment that it reaches. The generator re-centres when its fill leaves 16
-to 272 bytes, when receive bytes resume after 4 frame times without any, and
-while the transmit side is in reset or its FIFO has stayed full for a whole
-frame (810 bytes). A VT whose receive state is LOP or AIS leaves as VT AIS:
-all its bytes, V1 to V4 included, are ``0xFF``. When the VT enters NORM, VT
-AIS continues until the store holds 144 new bytes of it (0.69 ms), and the new
-pointer with NDF follows at the next V1, so the transmit side carries the VT
-again within 1.2 ms.
+The pointer word has size bits 11 and NDF bits 0110, or 1001 for one superframe
+after a new pointer. A new pointer is sent after each re-centre of the generator
+and after each realignment that it reaches and that moves V5 off its count. A
+realignment onto the byte that the generator already counts as V5 sends no new
+pointer, for instance an enabled NDF with the offset in use, or a second NDF that
+restores the V5 of the first before the generator reaches it. The generator
+re-centres when its fill leaves 16 to 272 bytes, when the receive frame is lost,
+and while the transmit side is in reset or its FIFO has stayed full for a whole
+frame (810 bytes). A loss of the receive frame puts every VT in LOP within the
+same 0.5 us, so one byte from the re-centred place can leave just before VT AIS.
+
+A re-centre or a reached realignment takes effect on the next byte that the
+generator reads. V5 in that superframe therefore need not lie where the pointer
+word already sent put it, whether that word carried NDF or not, and also when it
+waited in the transmit FIFO through a stop of ``tx_clk``. The new pointer with
+NDF follows at the next V1.
+
+A VT whose receive state is LOP or AIS leaves as VT AIS: all its bytes, V1 to V4
+included, are ``0xFF``. When the VT enters NORM, VT AIS continues until the store
+holds 144 new bytes of it (0.69 ms). The VT then carries store bytes behind the
+all-ones V1 and V2 of that superframe until the next V1, which carries the new
+pointer with NDF, so the transmit side carries the VT again within 1.2 ms.
 
 VT state report
 ---------------
@@ -532,8 +559,9 @@ FIFO (the edge after the one that samples it) as its write edge:
   0.5 us have passed carries the new state, until the next change.
 * The loss of the receive frame puts every VT in LOP between 50,000 and 50,050
   ``clk`` cycles (500.0 to 500.5 us) after the write edge of the last C1. A V2 or
-  C1 that is sampled just before ``rx_clk`` stops, with no edge after it, never
-  reaches the core.
+  C1 that is sampled just before ``rx_clk`` stops, with no edge after it, has its
+  write edge on the first edge after ``rx_clk`` runs again, and reaches the core
+  only then.
 
 Each VT's byte is sent once a frame, so a state that holds for at least 821
 ``tx_clk`` cycles (one frame and 11 cycles) while ``tx_clk`` runs is shown in at
@@ -628,9 +656,9 @@ byte of fill error moves the rate by 49 ppm instead of 71, and the worst start
 can take a second preset about 64 ms later.
 
 Frequency preset. When a channel is enabled or re-centred, it waits for the next
-window boundary of its lane (a free-running count of ``clk`` cycles whose low W
-bits are all 0), then for 2^W cycles its destuffer reads whenever its fill is
-above 144 bytes and counts the DS1 bits that it extracts. During the preset the
+window boundary of its lane (a count of ``clk`` cycles from the core's release
+whose low W bits are all 0), then for 2^W cycles its destuffer reads whenever its
+fill is above 144 bytes and counts the DS1 bits that it extracts. During the preset the
 channel sends ones at ``F_nom``, and the fill window is not checked. At the
 end, with ``count`` the number of bits, ``I`` = (``CHANNELS_PER_LANE`` x ``count`` x 2^(32 - W) -
 ``F_nom``) x 2^8, held at its 32-bit limits, and the phase is kept. The window then applies: a fill
@@ -712,7 +740,9 @@ With ``bist_en`` high the chip stops the lanes and the store, idles every macro
 port for one cycle on each side of a change of its BIST enables, and runs March
 C- on all ten macros at once, writing on port A and reading on port B, with
 data backgrounds of all zeros and all ones. BIST overwrites the contexts and
-the store, so normal operation after BIST starts with ``rst_n``.
+the store, so normal operation after BIST starts with ``rst_n``. A reset ends
+BIST at once. It clears the BIST enables without idle cycles and may disturb the
+SRAM contents, which the chip writes again before it reads them.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +763,9 @@ the store, so normal operation after BIST starts with ``rst_n``.
      - 0
 
 The status is registered on ``clk`` and reaches the pins one ``clk`` period
-later. BIST finishes within 12,000 ``clk`` cycles of ``bist_en`` rising.
+later. BIST finishes within 12,000 ``clk`` cycles of ``bist_en`` rising. The DS1
+pins carry no status. Every ``ds1_clk`` and ``ds1_data`` pin goes to 0 within 20
+``clk`` cycles of ``bist_en`` rising and stays 0 until ``rst_n``.
 
 Reset
 -----
@@ -759,7 +791,7 @@ reset in mid-traffic.
      - after it leaves reset
    * - receive
      - no receive bytes reach the core; after 4 frame times every VT is in LOP, the transmit bus carries VT AIS and every enabled DS1 sends ones
-     - the core takes bytes from the receive side's first edge out of reset on, and finds frames and pointers again by the rules of `Pointer interpretation`_
+     - the first byte that reaches the core is the one sampled on the third ``rx_clk`` edge after ``rst_n`` rises, and the core finds frames and pointers again by the rules of `Pointer interpretation`_
    * - transmit
      - the transmit FIFO is held empty and the outputs are 0; every generator read address follows its write address at the centre
      - the transmit frame starts again at A1 of frame 0 of the superframe, with B3 = ``0x00``, and every VT in NORM sends a new pointer with NDF
@@ -778,9 +810,9 @@ both bus clocks run:
 
 * The registers hold their reset values: every channel is enabled, ``PRESET_WINDOW``
   is 17, and the E1 and F1 counts start from 0.
-* The first receive byte that reaches the core is the one sampled on the receive
-  side's first edge out of reset, or on the second ``rx_clk`` edge after the core
-  leaves reset, whichever is later. The framer waits for the next C1, J1 and V1, and
+* The first receive byte that reaches the core is the one sampled on the third
+  ``rx_clk`` edge after ``rst_n`` rises, or on the second ``rx_clk`` edge after the
+  core leaves reset, whichever is later. The framer waits for the next C1, J1 and V1, and
   every VT starts in LOP and enters NORM by the rules of `Pointer interpretation`_.
 * The transmit frame starts at A1 of frame 0 of the superframe, with the V1 marker,
   once the transmit side is out of reset and sees the core out of reset, two
@@ -790,8 +822,8 @@ both bus clocks run:
   carries E1 = F1 = 0, VT AIS in every VT and, from release 1.1, every VT in LOP in
   the state report. If the transmit side leaves reset later, the first frame
   carries the counts, the VT states and the pointers of that time. A VT that enters NORM
-  sends VT AIS until its store region holds 144 new bytes, then its new pointer with
-  NDF at the next V1 (within 1.2 ms of entering NORM).
+  sends VT AIS until its store region holds 144 new bytes, then store bytes, and its
+  new pointer with NDF at the next V1 (within 1.2 ms of entering NORM).
 * Every DS1 channel sends ones at ``F_nom``, each on its step residue counted
   from the core's release, and starts afresh when its VT enters NORM, so its first
   payload bit leaves within 3.32 ms of that at W = 17 (see `DS1 outputs`_).
