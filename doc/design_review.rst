@@ -84,7 +84,7 @@ for none, and the test or run that covers it.
    * - S3
      - The pointer generator had no recovery rule when its own fill underflows. After ``rx_clk`` stops for 4.85 ms the reader laps the writer and sends old and new bytes mixed, with no NDF.
      - medium
-     - A generator whose fill leaves 16 to 272 bytes, or whose receive bytes resume after a stop, re-centres and sends a new pointer with NDF.
+     - A generator whose fill leaves 16 to 272 bytes, or whose receive frame is lost, re-centres and sends a new pointer with NDF.
      - Bench run ``bist``, whose first part stops and restarts ``rx_clk``; the generator's unit bench.
    * - S4
      - The store readers could not find V5 after a new data flag, because the store holds only payload and the plan gave no other way to pass V5.
@@ -109,7 +109,7 @@ for none, and the test or run that covers it.
    * - T1
      - ``rx_clk`` stops just after the edge that samples a V2 or a C1. The byte enters the receive FIFO only on the next edge, so that V2 never changes the state, and the loss of frame comes one frame earlier than a bound counted from the last C1 sampled.
      - medium
-     - The report's timing counts from the write edge, the edge after the one that samples the byte, and the Interface says that a byte with no edge after it never reaches the core.
+     - The report's timing counts from the write edge, the edge after the one that samples the byte, and the Interface says that a byte with no edge after it reaches the core only when ``rx_clk`` runs again.
      - Bench run ``bist`` of release 1.1, whose ``rx_clk`` stops just after sampling a C1 and, after the restart, just after sampling VT 0's first V2; the transmit monitor's report check, which counts from write edges.
    * - T2
      - A pin reset with ``tx_clk`` stopped as ``rst_n`` rises. VTs can reach NORM before ``tx_clk`` runs, so the first frame shows NORM where the draft promised every VT in LOP, and the 1.0 text's E1 = F1 = 0 and VT AIS in the first frame fail the same case.
