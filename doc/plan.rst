@@ -371,54 +371,45 @@ delay cells, which delays the rising edge by 3.25 ns at the fast corner and 7.6 
 at the slow corner in the routed layout of release 1.2.1.
 
 The requirements ask for 2.0 ns between the rising edges of neighbouring groups at
-their registers. ``make checks`` measures the separation as the earliest arrival
-in group g+1 with a 5% early derate less the latest arrival in group g with a 5%
-late derate. The derates act on each whole path from the ``clk`` pad, because the
-check removes no common part, so the pad, the shift gate and the g delay lines
-that both groups share count against the separation. With A the arrival at a
-group multiplexer's output without derates (late for group g, early for group
-g+1) and T the tree insertion from there to the registers (the latest in group g,
-the earliest in group g+1), the separation is
+their registers, at 5% on-chip variation. For every register A of group g and B
+of group g+1, ``make checks`` takes the early arrival at B less the late arrival at
+A, each derated 5% over its whole path from the ``clk`` port, and adds back the late
+less early arrival at the last pin that both clock paths share. That pin is the
+shift gate's output for groups 0 and 1, and the last cell of line g for the others,
+where line g+1 and group g's multiplexer input part. The pad, the shift gate and
+the g lines ahead of it therefore do not count against the separation, which is
 
 .. code-block:: text
 
-   0.95 (A[g+1] - A[g]) - 0.10 A[g] - (1.05 T[g] - 0.95 T[g+1])
+   early(L[g+1] + T[g+1]) - late(M[g] + T[g])
 
-The shared part grows with g, and groups 2 and 3 at the fast corner are the closest
-pair. Their terms, from the arrivals of run r29's layout at the fast corner, give
-the 2.101 ns that the check reports:
+with L[g+1] the delay from the parting pin through line g+1 and its group
+multiplexer, M[g] the delay from the parting pin through group g's multiplexer, and
+T the tree insertion from a multiplexer output to the registers (the earliest in
+group g+1, the latest in group g). In release 1.3's layout the closest pair at the
+fast corner is groups 0 and 1, between the receive bus register ``wr_gray[0]``
+(latest in group 0) and a lane register (earliest in group 1), with these terms:
 
 .. list-table::
    :header-rows: 1
 
    * - term
-     - without derates
      - in the separation
-   * - step between the multiplexer outputs, A[3] - A[2] (early against late, so
-       less than a line's delay), derated early
-     - 3.166 ns
-     - +3.008 ns
-   * - path ahead of group 2's multiplexer, A[2], shared by both groups
-     - 6.923 ns
-     - -0.692 ns
-   * - latest tree insertion of group 2, T[2], derated late
-     - 0.833 ns
-     - -0.875 ns
-   * - earliest tree insertion of group 3, T[3], derated early
-     - 0.695 ns
-     - +0.660 ns
+   * - L[1], from the shift gate through line 1 and group 1's multiplexer, derated early
+     - +3.142 ns
+   * - earliest tree insertion of group 1, T[1], derated early
+     - +0.700 ns
+   * - M[0], from the shift gate through group 0's multiplexer, derated late
+     - -0.113 ns
+   * - latest tree insertion of group 0, T[0], derated late
+     - -0.945 ns
    * - separation
-     -
-     - 2.101 ns
+     - 2.784 ns
 
-The same terms give 2.678 ns for groups 0 to 1 and 2.474 ns for groups 1 to 2 at
-the fast corner, and at least 5.059 ns for every pair at the slow corner. The
-layout therefore leaves 0.10 ns over the 2.0 ns that shift needs. Release 1.3's
-layout, with the spare islands, measured 2.075 ns for the same pair (run r31),
-which leaves 0.075 ns. That margin is
-used up by 1 ns more ahead of group 2's multiplexer, or by about 0.1 ns more
-between group 2's latest and group 3's earliest tree insertion. The group skew
-limit of 0.6 ns does not by itself protect the separation.
+Groups 1 to 2 give 2.858 ns and groups 2 to 3 give 2.793 ns at the fast corner, and
+every pair gives at least 6.556 ns at the slow corner. The line sets the
+separation, and group g's multiplexer and the two trees take about 0.36 ns from
+it. The group skew limit of 0.6 ns does not by itself protect the separation.
 
 Group 3 also bounds the step from above. At the slow corner its registers see the
 rising edge 24.2 to 27.2 ns after the ``clk`` pad edge with the derates, and its
