@@ -247,7 +247,11 @@ def parse_net(layout, section, name, words):
     layer = None
     width = 0
     points = []
+    patch = 0
     for position, word in enumerate(words):
+        if patch:
+            patch -= 1
+            continue
         if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
             if points and layer:
                 store_wire(layout, section, name, layer, width, points)
@@ -255,23 +259,30 @@ def parse_net(layout, section, name, words):
             following = words[position + 2] if position + 2 < len(words) else ""
             width = int(following) if section == "SPECIALNETS" and following.isdigit() else 0
             points = []
+        elif word == "RECT" and layer and points and words[position + 1:position + 2] == ["("]:
+            # Take the router's patch as a box of its own, since its corners are
+            # offsets from the point before it
+            x, y = points[-1]
+            dx0, dy0, dx1, dy1 = (int(value) for value in words[position + 2:position + 6])
+            store_box(layout, section, name, layer, (x + dx0, y + dy0, x + dx1, y + dy1))
+            patch = 6
         elif word == "(" and layer and position + 2 < len(words):
             x, y = words[position + 1], words[position + 2]
             if re.fullmatch(r"-?\d+|\*", x) and re.fullmatch(r"-?\d+|\*", y):
-                points.append((x, y))
+                last_x, last_y = points[-1] if points else (0, 0)
+                points.append((last_x if x == "*" else int(x), last_y if y == "*" else int(y)))
     if points and layer:
         store_wire(layout, section, name, layer, width, points)
 
 
 def store_wire(layout, section, name, layer, width, points):
-    resolved = []
-    for x, y in points:
-        last_x, last_y = resolved[-1] if resolved else (0, 0)
-        resolved.append((last_x if x == "*" else int(x), last_y if y == "*" else int(y)))
     half = width // 2
-    xs = [p[0] for p in resolved]
-    ys = [p[1] for p in resolved]
-    box = (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    store_box(layout, section, name, layer, (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+
+
+def store_box(layout, section, name, layer, box):
     if section == "SPECIALNETS":
         layout.special_wires.append((name, layer, box))
     else:
