@@ -131,9 +131,10 @@ floorplan-check: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/
 	  --spares $(FLOW_DIR)/spares.tsv
 
 # The final layout's floorplan check, which make checks runs
-# Utilization is judged on the placed design, before fill, and the keep-out check
-# reads the placed layout's wires, not routed ones.
-FLOORPLAN_FINAL_RULES := die,pads,macros,layers,scan_chains,scan_cover,scan_nets,scan_enable,scan_offsets,spares
+# Utilization is judged on the placed design, before fill. The keep-out rule holds
+# every cell, row and routed wire of the final layout, supply wires included, out of
+# the process monitor's square.
+FLOORPLAN_FINAL_RULES := die,keepout,pads,macros,layers,scan_chains,scan_cover,scan_nets,scan_enable,scan_offsets,spares
 
 # Spare cells of the placed and the final layout
 # The reports list every spare where the spare stage put it, or how a later stage
