@@ -10,7 +10,7 @@ CHECK_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHE
 CHECK_IR := $(CHECKS_DIR)/ir_func.info $(CHECKS_DIR)/ir_shift.info
 CHECK_TCL_COMMON := flow/measure_load.tcl flow/clocks.tcl $(FLOW_COMMON)
 
-.PHONY: checks check-clocks check-layout check-ir check-cases slack-gap ir-maps
+.PHONY: checks check-clocks check-layout check-ir check-gds check-cases slack-gap ir-maps
 
 # Run one measuring script with its log, by the tool call of tools/tools.mk
 check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
@@ -19,7 +19,7 @@ check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tool
 # The core is sized for 54% at the floorplan, so utilization is judged on the
 # placed design; the clock trees and hold repair add to it later.
 checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt \
-    $(FLOW_DIR)/spares_final.txt
+    $(FLOW_DIR)/spares_final.txt $(FLOW_DIR)/final.gds
 	@status=0; \
 	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt \
@@ -27,6 +27,7 @@ checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.d
 	python3 scripts/check_layout.py --only scan_balance,hold_buffers,supply_feed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR) || status=1; \
 	python3 scripts/check_layout.py --only utilization --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR)/placed || status=1; \
 	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
+	python3 scripts/check_gds.py --gds $(FLOW_DIR)/final.gds --out $(CHECKS_DIR) || status=1; \
 	echo "checks: $$(grep -h '^FAIL' $(CHECKS_DIR)/*.txt $(CHECKS_DIR)/placed/*.txt | wc -l) failed, summaries in $(CHECKS_DIR)"; \
 	exit $$status
 
@@ -38,6 +39,9 @@ check-layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.txt
 
 check-ir: $(CHECK_IR)
 	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR)
+
+check-gds: $(FLOW_DIR)/final.gds
+	python3 scripts/check_gds.py --gds $< --out $(CHECKS_DIR)
 
 # Parasitics of the final layout
 $(CHECKS_SPEF): $(FLOW_DIR)/final.odb flow/measure_parasitics.tcl $(FLOW_COMMON)
@@ -69,6 +73,7 @@ check-cases:
 	python3 scripts/check_clocks.py --cases $(CHECKS_CASES)/clocks --out $(CHECKS_DIR)
 	python3 scripts/check_layout.py --cases $(CHECKS_CASES)/layout --out $(CHECKS_DIR)
 	python3 scripts/check_ir.py --cases $(CHECKS_CASES)/ir --out $(CHECKS_DIR)
+	python3 scripts/check_gds.py --cases $(CHECKS_CASES)/gds --out $(CHECKS_DIR)
 
 # Setup slack of the final layout's worst endpoints against sign-off's report of it
 # Run after make signoff; the comparison sets the repair margins in flow/settings.tcl.
