@@ -831,8 +831,11 @@ A square of 200 um at the south-west corner of the core is reserved for the
 process monitor, which is probed at wafer test. It spans x = 371.04 to 571.04
 and y = 366.66 to 566.66 in die coordinates. The layout places no cell and no
 row there and draws no wire on any layer from Metal1 to TopMetal2, and lane 3's
-SRAMs stand east of it. Keep anything you add to the die out of that square
-too.
+SRAMs stand east of it. The fill leaves it empty too, so the GDS holds no shape
+there from Activ and GatPoly to TopMetal2, only the no-fill marks (datatype 23).
+``make checks`` fails on any cell, row or routed wire of the final DEF in the
+square and on any shape of the final GDS on those layers. Keep anything you add
+to the die out of that square too.
 
 Open items
 ----------
