@@ -8,9 +8,10 @@ CHECKS_SAIF_SCOPE := flatiron_vtm_tb/dut
 CHECKS_CASES := tests/cases/checks
 CHECK_ARRIVALS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(CHECKS_DIR)/arrivals_$(mode)_$(corner).tsv))
 CHECK_IR := $(CHECKS_DIR)/ir_func.info $(CHECKS_DIR)/ir_shift.info
+CHECK_SWITCHING := $(foreach view,scan_shift scan_capture bist,$(foreach corner,slow typ fast,$(CHECKS_DIR)/switching_$(view)_$(corner).tsv))
 CHECK_TCL_COMMON := flow/measure_load.tcl flow/clocks.tcl $(FLOW_COMMON)
 
-.PHONY: checks check-clocks check-layout check-ir check-cases slack-gap ir-maps
+.PHONY: checks check-clocks check-layout check-ir check-switching check-cases slack-gap ir-maps
 
 # Run one measuring script with its log, by the tool call of tools/tools.mk
 check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tools/tools.mk defines no run-layout))
@@ -18,7 +19,7 @@ check-stage = $(if $(value run-layout),$(call run-layout,$(1),$(2)),$(error tool
 # Every check runs, and the target fails if any of them failed
 # The core is sized for 54% at the floorplan, so utilization is judged on the
 # placed design; the clock trees and hold repair add to it later.
-checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt \
+checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(CHECK_SWITCHING) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_chains.txt \
     $(FLOW_DIR)/spares_final.txt
 	@status=0; \
 	python3 scripts/check_clocks.py --arrivals $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
@@ -27,6 +28,7 @@ checks: $(CHECK_ARRIVALS) $(CHECK_IR) $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.d
 	python3 scripts/check_layout.py --only scan_balance,hold_buffers,supply_feed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR) || status=1; \
 	python3 scripts/check_layout.py --only utilization --def $(FLOW_DIR)/placed.def --chains $(FLOW_DIR)/scan_chains.txt --out $(CHECKS_DIR)/placed || status=1; \
 	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
+	python3 scripts/check_switching.py --timing $(CHECKS_DIR) --out $(CHECKS_DIR) || status=1; \
 	echo "checks: $$(grep -h '^FAIL' $(CHECKS_DIR)/*.txt $(CHECKS_DIR)/placed/*.txt | wc -l) failed, summaries in $(CHECKS_DIR)"; \
 	exit $$status
 
@@ -39,6 +41,9 @@ check-layout: $(FLOW_DIR)/final.def $(FLOW_DIR)/scan_chains.txt
 check-ir: $(CHECK_IR)
 	python3 scripts/check_ir.py --ir $(CHECKS_DIR) --out $(CHECKS_DIR)
 
+check-switching: $(CHECK_SWITCHING)
+	python3 scripts/check_switching.py --timing $(CHECKS_DIR) --out $(CHECKS_DIR)
+
 # Parasitics of the final layout
 $(CHECKS_SPEF): $(FLOW_DIR)/final.odb flow/measure_parasitics.tcl $(FLOW_COMMON)
 	@mkdir -p $(CHECKS_DIR)
@@ -48,6 +53,12 @@ $(CHECKS_SPEF): $(FLOW_DIR)/final.odb flow/measure_parasitics.tcl $(FLOW_COMMON)
 $(CHECKS_DIR)/arrivals_%.tsv: $(CHECKS_SPEF) flow/measure_clocks.tcl $(CHECK_TCL_COMMON) $(wildcard constraints/*.sdc)
 	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$@ \
 	  $(call check-stage,flow/measure_clocks.tcl,$(CHECKS_DIR)/arrivals_$*.log)
+
+# Slack of one mode switching view at one corner, named switching_VIEW_CORNER.tsv
+$(CHECKS_DIR)/switching_%.tsv: $(CHECKS_SPEF) flow/measure_switching.tcl $(CHECK_TCL_COMMON) \
+    constraints/scan_switch.sdc constraints/bist_switch.sdc
+	CHECK_VIEW=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst _, ,$*)) \
+	  CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$@ $(call check-stage,flow/measure_switching.tcl,$(CHECKS_DIR)/switching_$*.log)
 
 # Activity of the workload on the final netlist
 # The simulator's call is kept with the tools.
@@ -69,6 +80,7 @@ check-cases:
 	python3 scripts/check_clocks.py --cases $(CHECKS_CASES)/clocks --out $(CHECKS_DIR)
 	python3 scripts/check_layout.py --cases $(CHECKS_CASES)/layout --out $(CHECKS_DIR)
 	python3 scripts/check_ir.py --cases $(CHECKS_CASES)/ir --out $(CHECKS_DIR)
+	python3 scripts/check_switching.py --cases $(CHECKS_CASES)/switching --out $(CHECKS_DIR)
 
 # Setup slack of the final layout's worst endpoints against sign-off's report of it
 # Run after make signoff; the comparison sets the repair margins in flow/settings.tcl.
