@@ -60,9 +60,9 @@ set_multicycle_path 1 -setup -to $group_selects
 set_multicycle_path -1 -hold -to $group_selects
 
 # Functional data pins
-# The D pins are timed in capture, and from one group to a later one they would show
-# hold misses of whole delay steps here. scan_en reaches the scan enables (SCE), which
-# stay timed, as do the chains (SCD).
+# The D pins are timed in capture, and with the groups staggered they would show hold
+# misses of whole delay steps from one group to a later one. scan_en reaches the scan
+# enables (SCE), which stay timed, as do the chains (SCD).
 set_disable_timing -from CLK -to D [get_lib_cells {sg13g2_sdf*}]
 
 # Clock gate enables
