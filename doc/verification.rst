@@ -23,7 +23,7 @@ You run every command from the repository root.
    * - model tests
      - the reference model, and the committed cases against what the model writes
      - ``make model-test``
-   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random``, ``scan``, ``uptime`` and ``report_phase`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``, ``pointer_events`` sends case ``new_pointers`` straight after its own, ``stuffing`` runs case ``offsets`` after its own and case ``recentres`` after that, with ``clk`` off its period to re-centre every channel in tracking, and ``tx_stop`` stops ``tx_clk`` a second time while every VT goes to LOP)
+   * - chip bench, runs ``workload``, ``pointer_events``, ``packets``, ``preset``, ``bist``, ``tx_stop``, ``resets``, ``stuffing``, ``random``, ``scan``, ``uptime`` and ``report_phase`` (``bist`` begins with the receive clock stopped and restarted, the former run ``rx_stop``, and ends with a second BIST cut short by a reset and with bytes lost to a stop of ``clk``, ``pointer_events`` sends case ``new_pointers`` straight after its own, ``stuffing`` runs case ``offsets`` after its own and case ``recentres`` after that, with ``clk`` off its period to re-centre every channel in tracking, and ``tx_stop`` stops ``tx_clk`` a second time while every VT goes to LOP)
      - the chip RTL at its pins, with line and branch coverage and the mutant runs
      - ``make test`` (the sign-off's bench group)
    * - lane unit benches in ``tests/unit/lane``
@@ -219,6 +219,140 @@ does not, but each is the only run of a specified condition (the power workload
 and the bench's cycle figure, a stopped transmit clock while the DS1 payload
 starts, random clock phases and offsets), and its length is that of the
 condition.
+
+Lost receive bytes
+------------------
+
+While the core side falls behind, the receive FIFO keeps its four oldest bytes
+and loses each byte that finds it full, and the rest of that frame reaches the
+wrong VTs (Interface, section Receive bus). The VTs of the frame's last VT
+columns each get one byte fewer. From each VT's next pointer word on, its V5
+must again be where the received pointer puts it, on the transmit bus and in
+the destuffer.
+
+Run ``bist`` checks this at its end, in the ``workload`` stream that follows the
+reset after BIST. ``clk`` stops high from 60 ns after the receive edge that
+samples word 300 of frame 16 (row 4) until 60 ns after the fourth edge after
+it, so the FIFO loses the bytes sampled on the fourth and fifth edges, and VTs
+26 and 27 get a byte fewer. Frame 16 is the first of a superframe, so their
+next V2 comes one frame later, and case ``workload`` justifies neither of them
+there. By then every VT has sent its first new pointer and every DS1 channel
+sends payload, so the loss reaches both readers in normal operation.
+
+The monitors forgive the loss and the realignment that follows it, and then
+demand a clean match:
+
+* Every transmit run ends at the loss. The VT's bytes are not matched until a
+  new pointer with NDF, or a steady pointer word sent after the VT's hold. The
+  pointer, its justifications and the V5 grid are checked all along.
+* A run that starts at a steady pointer word after the hold must match the case
+  over its first superframe as well. Since it has no new V5 to reach, the
+  allowance of 140 changed bytes before a new pointer does not cover its start.
+* VTs 26 and 27 must each send a new pointer with NDF within 1.85 ms of the
+  loss, since their V5 moves by one byte (Interface, section Pointer
+  generation).
+* The DS1 capture is checked at the loss and dropped 1.45 ms after it. From
+  then on every channel must send one run of the case, with at least 90% of
+  the bits from the later of that time and its start-up bound.
+* The transmit share of 80% of the NORM time leaves out each VT's hold.
+
+The bounds follow from a VT byte every 4.81 us and the fill of each reader:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - from the loss
+     - derivation
+   * - hold of VTs 0 to 25
+     - 0.85 ms
+     - the rest of the frame (at most 0.13 ms) leaves the generator 148 bytes later, at a fill of 144 bytes plus the threshold of 4
+   * - hold and new pointer of VTs 26 and 27
+     - 1.85 ms
+     - V2 in the next frame (0.13 ms), its V5 at most 103 bytes later (0.50 ms), read by the generator 148 bytes later (0.71 ms), new pointer at the next V1 (0.50 ms)
+   * - DS1 capture dropped
+     - 1.45 ms
+     - the same V5, read by the destuffer at most 160 bytes after it is written, and its bits sent 2 bytes later
+
+The bench's model of the receive side drops the same two bytes, by the rule
+of the Interface, so that its frame count follows the chip's.
+
+Release 1.3 and the mended RTL, run with the simulator (commit e9a9f46 for 1.3,
+or the head with ``tests/faults/steady_no_rebase.patch``, which gives the same
+file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - run ``bist``
+   * - release 1.3's pointer interpreter
+     - ``BENCH FAIL`` with 8 errors: ``VT 26 sent no new pointer with NDF within 1850 us of losing a byte`` and the same for VT 27, ``channel 26: bits up to cycle 474040 match no run of the case`` and ``only 166 DS1 bits matched the case, 1880 expected`` (likewise channel 27), ``VT 26: run of 81 bytes from a steady pointer after a loss matches the case for 0 bytes only`` and ``VT 27: run of 145 bytes from V5 matches the case for 0 bytes only (case byte 70)``
+   * - mended
+     - ``BENCH PASS``. VT 26 sends its new pointer 1.08 ms after the loss and VT 27 1.58 ms after it; 58,486 DS1 bits match the case in one run a channel.
+   * - mended, every hold and the DS1 drop shortened to 0.1 ms
+     - ``BENCH FAIL`` with 20 transmit and 28 DS1 errors, so the loss does reach the transmitted bytes and the DS1 payload of every VT
+
+What the check does not cover:
+
+* It takes one loss: two bytes, in row 4 of the first frame of a superframe,
+  of a SPE that lies in one frame. A loss of V1, V2 or C1, a loss of more
+  bytes than a row holds, a SPE that spans two frames and a VT whose next
+  pointer word is a justification are not run. The short VTs are named by the
+  bench from the SPE position of case ``workload``, so another case needs
+  another rule.
+* No byte of the frame with the loss, no transmit byte of a hold and no DS1
+  bit of the first 1.45 ms is checked, so a fault that spoils only those
+  passes.
+* That the DS1 payload has started at the loss follows from the timing of the
+  run (the preset windows count from the reset after BIST). If the earlier
+  parts of the run change, the loss can fall into the presets, where no bit is
+  sent, and the DS1 check then sees only the count after the realignment.
+* The Interface does not yet state that a steady pointer word realigns a VT
+  whose write phase disagrees with it. The bench takes the new V5 from the
+  Receive bus and Pointer interpretation sections and the new pointer from
+  the Pointer generation section.
+
+BIST cut short by a reset
+-------------------------
+
+BIST idles every macro port for one cycle on each side of a change of its BIST
+enables, and a reset may come at any time (Interface, sections Memory BIST and
+Reset). Each SRAM wrapper holds the idle rule as the assertion
+``bist_switch_idle``, which leaves out a switch made by the core reset, since
+the reset clears the BIST enables and the port enables at once.
+
+After its first BIST and the reset that follows, run ``bist`` raises ``bist_en``
+again, checks that BIST shows busy and not done for 9,400 cycles (a full BIST
+takes about 10,250), drops ``bist_en``, and 1.5 us later holds ``rst_n`` low for
+1 us, the minimum. Normal traffic then follows, with the checks of the
+section above. The bench cannot see the macro ports, so the assertion is the
+check of the switches. In the simulator ``make bench-run`` ends a run at its
+first error, so a failed assertion leaves no ``BENCH`` line. The sign-off fails
+a run with a failed assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - run ``bist``, with the simulator
+   * - release 1.3's wrappers (commit e9a9f46, or the head with ``tests/faults/bist_reset_idle.patch``)
+     - ends at the reset, 3576.3 us: ``ERROR: rtl/sram_2p_1024x32.sv:79: [ProcAssertFail] concurrent assertion failed`` in ``u_elastic_store.gen_bank[0].u_bank.u_sram.bist_switch_idle`` (line 83 with the patch); without the stop at the first error, bank 1 fails at the same time and the run ends with ``BENCH PASS`` and exit status 1
+   * - mended
+     - ``BENCH PASS``
+
+The reset fails release 1.3's assertion as well at 0.5 us and at 3 us after
+``bist_en`` falls. The run takes one cut, 9,400 cycles into BIST. The context
+macros did not fail at that time, only the store banks. A switch made by the
+reset itself is not checked by any part of the bench.
+
+Both faults are in the sign-off's list of faults, each as a patch that puts
+back release 1.3's code and must fail run ``bist``.
+
+The two parts lengthen run ``bist`` from 5.1 ms to 8.4 ms of simulated time
+(27 s to 50 s with the simulator). They are part of ``bist`` and not runs of
+their own, because the sign-off's bench takes 12 runs at most, and ``bist``
+already brings the chip to a reset with the stream running.
 
 DS1 rate offsets
 ----------------

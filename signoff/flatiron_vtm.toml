@@ -168,6 +168,15 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/frame_late.patch"
 fails = "bench:run/test=report_phase"
 
+# release 1.3's faults of the receive byte loss and the reset after a BIST cut short, put back in the RTL
+[[fault]]
+patch = "tests/faults/steady_no_rebase.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/bist_reset_idle.patch"
+fails = "bench:run/test=bist"
+
 # bad input of the clock-gate check, planted in the RTL
 [[fault]]
 patch = "tests/faults/gate_follow.patch"
