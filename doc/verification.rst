@@ -349,8 +349,10 @@ reset itself is not checked by any part of the bench.
 Both faults are in the sign-off's list of faults, each as a patch that puts
 back release 1.3's code and must fail run ``bist``.
 
-The two parts lengthen run ``bist`` from 5.1 ms to 8.4 ms of simulated time
-(27 s to 50 s with the simulator). They are part of ``bist`` and not runs of
+The two parts lengthen run ``bist`` from 5.1 ms to 8.4 ms of simulated time,
+from 27 s to 39 to 50 s with the simulator on a loaded machine. In the
+sign-off's bench it took 17.8 s of 224 s for all runs, beside another sign-off
+on the same machine. They are part of ``bist`` and not runs of
 their own, because the sign-off's bench takes 12 runs at most, and ``bist``
 already brings the chip to a reset with the stream running.
 
