@@ -73,14 +73,14 @@ reason = "in scan shift the stagger clocks group g g delay steps (about 7.6 ns a
 # edited by hand. The floorplan check fails when it and the stitch disagree.
 # begin generated chain-end offsets
 [[timing.offset]]
-name = ["u_core.gen_lane[0].u_desync_lane.cycle_count[18]*", "u_core.gen_lane[0].u_desync_lane.frequency_e5[10]*",
-        "u_core.gen_lane[0].u_desync_lane.frequency_e5[12]*", "u_core.gen_lane[1].u_desync_lane.frequency_e5[14]*",
-        "u_core.gen_lane[1].u_desync_lane.u_bist_phase.drain[1]*", "u_core.gen_lane[2].u_desync_lane.frequency_e5[20]*",
-        "u_core.gen_lane[2].u_desync_lane.integrator_e3[21]*", "u_core.gen_lane[2].u_desync_lane.u_bist_phase.read_data[20]*",
-        "u_core.gen_lane[2].u_desync_lane.u_bist_phase.read_data[21]*", "u_core.u_elastic_store.rd_data[37]*",
-        "u_core.u_elastic_store.rd_data[38]*", "u_core.u_vt_pointer_gen.read_addr[3][6]*",
-        "u_core.u_vt_pointer_gen.read_addr[3][7]*", "u_core.u_vt_pointer_interp.candidate[8][2]*",
-        "u_core.u_vt_pointer_interp.candidate[8][3]*"]
+name = ["u_core.gen_lane[0].u_desync_lane.g_channel[5].u_channel.bit_queue[8]*", "u_core.gen_lane[0].u_desync_lane.g_channel[5].u_channel.c1_zeros[0]*",
+        "u_core.gen_lane[0].u_desync_lane.u_bist_integ.fail*", "u_core.gen_lane[1].u_desync_lane.g_channel[6].u_channel.position[2]*",
+        "u_core.gen_lane[1].u_desync_lane.g_channel[6].u_channel.rd_addr[7]*", "u_core.gen_lane[2].u_desync_lane.phase_e4[21]*",
+        "u_core.gen_lane[2].u_desync_lane.phase_write[22]*", "u_core.gen_lane[2].u_desync_lane.u_bist_integ.check_valid*",
+        "u_core.gen_lane[2].u_desync_lane.u_bist_integ.fail*", "u_core.u_elastic_store.gen_bank[0].u_bank.u_mbist.element[1]*",
+        "u_core.u_elastic_store.gen_bank[0].u_bank.u_mbist.second_op*", "u_core.u_vt_pointer_gen.pending_valid[10]*",
+        "u_core.u_vt_pointer_gen.waiting[10]*", "u_core.u_vt_pointer_interp.candidate[9][1]*",
+        "u_core.u_vt_pointer_interp.pointer[9][1]*"]
 reason = "the chain heads and tails shift in from the tester's inputs at 30 ns and out to its strobe at 36 ns of the 40 ns shift cycle, while their groups are clocked up to three stagger steps after clk; slack holds each of them to those tester times."
 # end generated chain-end offsets
 
