@@ -169,10 +169,10 @@ third edge after the read.
 A lost byte is missing from the framer's count. F1 is then taken from the 90th
 byte received after C1, whatever its ``rx_spe``, and the VT bytes of the rest of
 the frame shift by the bytes lost, until the next C1 and J1. Each VT's V5 count
-then stays off until its next realignment. A pointer word that repeats the
-pointer in use while the VT's byte count puts V5 elsewhere is taken as one, so
-from the VT's next such word on its V5 is where the received pointer puts it
-again. The destuffer follows that realignment, and the generator sends a new
+then stays off until its next realignment. From release 1.3.1 a pointer word that
+repeats the pointer in use while the VT's byte count puts V5 elsewhere is taken as
+one, so from the VT's next such word on its V5 is where the received pointer
+puts it again. The destuffer follows that realignment, and the generator sends a new
 pointer after it, since V5 moves.
 
 Transmit bus
