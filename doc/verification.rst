@@ -308,10 +308,6 @@ What the check does not cover:
   run (the preset windows count from the reset after BIST). If the earlier
   parts of the run change, the loss can fall into the presets, where no bit is
   sent, and the DS1 check then sees only the count after the realignment.
-* The Interface does not yet state that a steady pointer word realigns a VT
-  whose write phase disagrees with it. The bench takes the new V5 from the
-  Receive bus and Pointer interpretation sections and the new pointer from
-  the Pointer generation section.
 
 BIST cut short by a reset
 -------------------------
