@@ -6,7 +6,7 @@ GATING_BASE := c5c0c31cdfa459a0baff82079cb63a5336c7f3c9
 # Fixes after release 1.1 that change what registers load, applied to its RTL
 # Each patch holds one fix at release 1.1's lines, so that the comparison judges the
 # clock gates alone.
-GATING_PATCHES := tests/gating/b1.patch tests/gating/b2.patch
+GATING_PATCHES := tests/gating/b1.patch tests/gating/b2.patch tests/gating/b3.patch
 GATING_JOB := tools/eqcheck/gating.yaml
 
 # Compared units
