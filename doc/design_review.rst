@@ -251,6 +251,16 @@ for none, and the test or run that covers it.
      - low
      - Fixed in release 1.3. A re-centre out of the fill window keeps a realignment that lies after the new read address in read order and carries the destuffer's own count to that address, takes one at or before it as reached and counts from its V5, and after a fill below 32 starts no earlier than a V5 that the destuffer has read after the new read address (Interface, section Desynchronizer). Two bits a channel hold how far back that V5 lies. The clock-gate check compares with release 1.1 with this fix and that of row B1 applied to it.
      - ``make destuffer-unit``, which fails on release 1.2.1's destuffer (``fill 270, k = 100: ... position 60 ... want ... position 59, pending 1``) and passes on the fix. The model's tests ``test_recentre.py`` (26 of 39 fail on release 1.2.1's rule). Case ``recentres`` in run ``stuffing`` re-centres every channel in tracking with new pointers placed around it, and the DS1 monitor holds each slip to the Interface; it passes on both releases, as the DS1 bits are the same. ``make gating-check`` fails without the B2 patch.
+   * - B3
+     - At the pins against the Interface: a stop of ``clk`` that loses receive SPE bytes (Interface, section Receive bus) leaves the VTs that lost a byte with a write phase one position behind the source. A pointer word equal to the pointer in use was never compared with that count, so V5 stayed one byte off on the transmit bus and in the destuffer, and the DS1 channels carried wrong bits, until the pointer changed.
+     - high
+     - Fixed in release 1.3.1. A pointer word in NORM equal to the pointer in use compares the write phase of the byte after V2 with 104 less the pointer, and a phase that disagrees is re-based there as a realignment that both readers take. The generator then sends a new pointer with NDF, since V5 moves. The clock-gate check compares with release 1.1 with this fix applied to it as well.
+     - Run ``bist``, whose last part stops ``clk`` for 4 ``rx_clk`` edges in row 4 so that VTs 26 and 27 lose a byte, then holds every VT's transmit bytes and DS1 bits to the case. It fails on release 1.3's RTL and passes on the fix; the sign-off's fault ``steady_no_rebase`` replays the failure (test plan, section Lost receive bytes).
+   * - B4
+     - At the pins against the Interface: a reset while BIST is running clears ``bist_mode``, and with it every macro's BIST enables, in the same instant as the engines' port enables. The SRAM wrappers' assertion ``bist_switch_idle`` fired on the next ``clk`` edge, although the reset cannot give idle cycles and the arrays it may disturb are written before they are read.
+     - low
+     - Fixed in release 1.3.1. Both wrappers take the core reset, and the assertion leaves out a change of the BIST enables while it is asserted. Every other change is still held to the idle rule. The Interface says that a reset ends BIST at once (section Memory BIST).
+     - Run ``bist``, whose second BIST is cut short 9,400 cycles in by a 1 us reset, followed by normal traffic. It stops on release 1.3's wrappers and passes on the fix; the sign-off's fault ``bist_reset_idle`` replays the failure (test plan, section BIST cut short by a reset).
    * - Q1
      - The fault window of row B2 is k = 1 to 143 bytes, not 1 to 40. With a fill of 270 and a new V5 written k = 100 bytes before the write address, the re-centred read address lies 44 bytes before the V5, on bytes written with the old count. Release 1.2.1 takes position 100 - 40 = 60 there, where the old count gives (own + 126) mod 104. At k = 1, 143 bytes are misread.
      - high
