@@ -1,18 +1,18 @@
 name,figure,value
 flatiron_vtm,bench_step_cycles,7
-flatiron_vtm,cell_area_um2,1.02238e+06
+flatiron_vtm,cell_area_um2,1.02153e+06
 flatiron_vtm,core_area_um2,3.87479e+06
 flatiron_vtm,die_area_um2,7.3441e+06
 flatiron_vtm,excepted_endpoints,230
 flatiron_vtm,exceptions,42
-flatiron_vtm,hold_slack_ns,0.10388
+flatiron_vtm,hold_slack_ns,0.065177
 flatiron_vtm,max_delays_ns,10
 flatiron_vtm,period_ns,10
-flatiron_vtm,power_mw,97.0825
-flatiron_vtm,setup_slack_ns,0.913985
-flatiron_vtm,synth_cells,40424
+flatiron_vtm,power_mw,96.8343
+flatiron_vtm,setup_slack_ns,0.717467
+flatiron_vtm,synth_cells,40295
 flatiron_vtm,timed_endpoints,61305
-flatiron_vtm,wire_length_um,3.52033e+06
+flatiron_vtm,wire_length_um,3.77953e+06
 flatiron_vtm_eco1,bench_step_cycles,7
 flatiron_vtm_eco1,cell_area_um2,920988
 flatiron_vtm_eco1,core_area_um2,3.87479e+06
