@@ -210,7 +210,7 @@ for none, and the test or run that covers it.
      - The test enable pins are timed in no mode, since ``scan_en`` is held by case analysis in shift and capture. A gate that sees the test enable late on capture to shift misses the first shift pulse.
      - low
      - Two timing views leave out the case analysis and time each change at every corner. The scan enable view times ``scan_en`` from the tester's change at 30 ns into the scan enables of the flip-flops, the clock gates' test enables, the shift gate and the stagger multiplexers' selects, once with the groups staggered as in shift and once straight as in capture. The BIST mode view times ``bist_mode`` into the ten macros' BIST enables within two core periods, as the idle-rule assertion ``bist_switch_idle`` allows, and into the transmit pin multiplexers within one, since nothing in the RTL keeps the pins unread for two cycles. The macros' timing views have no check on the BIST enables, so the view holds them to the widest setup and hold of the controls they select. The sign-off's limits bind any mode other than func, shift, capture and bist to a 10 ns clock and a port budget of one core period, so ``make checks`` times the views (rule ``switching``).
-     - ``make checks`` rule ``switching`` on release 1.3's layout, which passes. ``scan_en`` has +3.395 ns of setup (slow corner, groups straight, into the scan enable of store bank 0's ``b_addr[3]``) and +5.201 ns of hold (slow corner, groups staggered, into a group 3 flip-flop of lane 3). ``bist_mode`` has +15.43 ns of setup into the BIST enables and +0.256 ns into ``tx_data[0]`` (slow corner), and +2.833 ns of hold (fast corner, ``tx_spe``). The scan shift simulation on the final netlist enters shift from capture.
+     - ``make checks`` rule ``switching`` on release 1.3.1's layout (run r35), which passes. ``scan_en`` has +4.873 ns of setup (slow corner, groups straight) and +4.572 ns of hold (slow corner, groups staggered, into a flip-flop of lane 3). ``bist_mode`` has +16.198 ns of setup into the BIST enables and +0.217 ns into ``tx_data[3]`` (slow corner), and +2.922 ns of hold (fast corner, ``tx_data[7]``). The scan shift simulation on the final netlist enters shift from capture.
    * - G8
      - An enable term from another domain, such as the transmit side's reset release, could make a gate's latch metastable.
      - low

@@ -1018,6 +1018,13 @@ again against release 1.3's RTL and still hold, so no pin check can catch any
 of the five and no test was added. The bar is therefore not met on release
 1.3's draw.
 
+Release 1.3.1's draw, with the interpreter's re-base of row B3 and the wrappers'
+reset term in the idle assertion, holds the same five survivors and 17 of 20 of
+the control draw (run r35). The re-base acts only on a VT in NORM, so survivor 3
+still needs the realignment that leaves LOP, and the wrapper's change is in an
+assertion, so survivor 6 is unchanged; the other three lie in files that did not
+change. The two new parts of run ``bist`` catch none of them.
+
 Four survivors of the whole draw date from release 1.0, and in the
 sign-off's list for release 1.2 they are numbers 6, 17, 22 and 32 (5, 15, 21
 and 31 in runs r16 and r18). None of them changes an output that the Interface
