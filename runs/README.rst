@@ -323,3 +323,21 @@ both in ns; area is the standard-cell area without fill.
      -
      - 982,251
      - ``r34_power_1_2_1.rst``
+   * - r35
+     - release 1.3.1 (commit 73ea321): ``make``, ``make views``, ``make signoff`` and ``signoff run --release`` from a clean checkout; SIGNOFF FAIL in both on faults (the clock-gate check lacked the re-base's patch, added in 3c235ef) and mutants (25 of 30 against 26; 17 of 20), the rest passed; not signed off
+     - +0.717
+     - 0
+     - +0.065
+     - none
+     - 0
+     - 1,021,527
+     - ``r35_release_1_3_1.rst``
+   * - r36
+     - the faults check alone at commit c375b3d on run r35's layout: PASS, 8 of 8, in 53 min 32 s; the clock-gate check without a fault passed its 12 units
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r35_release_1_3_1.rst``
