@@ -103,7 +103,9 @@ run, in the sign-off's own build of the bench:
 .. code-block:: text
 
    steady_no_rebase pass caught by bench:run/test=bist: BENCH FAIL, after: [   7474.9 us] ERROR bench: VT 26 sent no new pointer with NDF within ...
-   bist_reset_idle pass caught by bench:run/test=bist: %Error: sram_2p_1024x32.sv:83: Assertion failed in flatiron_vtm_tb.dut.u_core.u_elastic_s... The twelve bench runs passed on 1.3.1's RTL with the simulator before the
+   bist_reset_idle pass caught by bench:run/test=bist: %Error: sram_2p_1024x32.sv:83: Assertion failed in flatiron_vtm_tb.dut.u_core.u_elastic_s...
+
+The twelve bench runs passed on 1.3.1's RTL with the simulator before the
 new parts were added, and the lane unit benches passed on 1.3.1's RTL in the
 working copy (4 min 13 s).
 
