@@ -57,8 +57,8 @@ in files that did not change. Coverage is 99.08% of lines and 97.98% of branches
 Fault ``gate_follow`` runs ``make gating-check`` without its patch first, and
 that failed: the clock-gate check compares ``vt_pointer_interp`` with release
 1.1's, which the re-base changes, and ended with ``INCONCLUSIVE (exit 2):
-unmatched-registers report_byte[0] differs``. ``.ci/run`` on the same commit
-failed the same way. Commit 3c235ef adds the re-base at release 1.1's lines as
+unmatched-registers report_byte[0] differs``. ``.ci/run`` on commit 849918e,
+which adds one Interface sentence to 73ea321, failed the same way (55 min 38 s). Commit 3c235ef adds the re-base at release 1.1's lines as
 ``tests/gating/b3.patch`` and commit c57a565 applies it; with it all 12 units
 pass. Neither changes RTL, constraints, layout scripts, the bench or the sign-off
 configuration, so the faults check was run again on this layout (run r36 below)
