@@ -77,7 +77,8 @@ bench-misses:
 # The reference model, the bench on the RTL with coverage and mutants, its listed
 # misses, the reset
 # unit benches, the store and destuffer unit benches, the clock-gate enables against release 1.1, the flow through
-# placement with its equivalence, early sign-off, the floorplan check and the bad
+# placement with its equivalence, early sign-off with the Liberty rule on its timing
+# sessions, the floorplan check and the bad
 # inputs that each own check must fail on
 # The bench group runs beside the other parts, two at a time, since the two share no
 # files and together fit the machine's cores. Each part prints its output when it ends.
@@ -98,3 +99,4 @@ bench-check:
 
 early-check: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
+	python3 scripts/check_liberty.py --timing build/signoff/early/timing --def $< --out build/checks/early

@@ -86,6 +86,7 @@ check-cases:
 	python3 scripts/check_ir.py --cases $(CHECKS_CASES)/ir --out $(CHECKS_DIR)
 	python3 scripts/check_gds.py --cases $(CHECKS_CASES)/gds --out $(CHECKS_DIR)
 	python3 scripts/check_switching.py --cases $(CHECKS_CASES)/switching --out $(CHECKS_DIR)
+	python3 scripts/check_liberty.py --cases $(CHECKS_CASES)/liberty --out $(CHECKS_DIR)
 
 # Setup slack of the final layout's worst endpoints against sign-off's report of it
 # Run after make signoff; the comparison sets the repair margins in flow/settings.tcl.

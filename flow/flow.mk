@@ -102,12 +102,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/metal_fill.gds flow/fill.py
 
 # Sign-off of the final layout
 # The project's own checks and netlist simulations run after it, each to its end,
-# and the target fails if any of them failed.
+# and the target fails if any of them failed. The Liberty rule reads the files that
+# its timing sessions loaded, which the sign-off holds to one view of each cell only
+# at a corner with files of the project's own.
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/check_liberty.py --timing build/signoff/$(TOP)/timing --def $(FLOW_DIR)/final.def \
+	  --out $(CHECKS_DIR)/signoff || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) netlist-sims || status=1; \
 	exit $$status

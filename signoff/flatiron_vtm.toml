@@ -49,9 +49,13 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the kit's pad cells, which the layout reads from their own LEF
+# the kit's pad cells, which the layout reads from their own LEF. Their Liberty is
+# each corner's extra_lib above, at the core supply of 1.2 V. The kit's folder also
+# holds views for a core supply of 1.5 V, which would define the pads a second time:
+# an empty lib here takes none from the folder.
 [[macro]]
 name = "sg13g2_io"
+lib = {}
 
 # the platform's bond pad has a LEF and a layout only: own views with its one pin
 [[macro]]
