@@ -341,3 +341,12 @@ both in ns; area is the standard-cell area without fill.
      -
      -
      - ``r35_release_1_3_1.rst``
+   * - r37
+     - release 1.3.1's layout byte for byte with the sign-off configuration of commit 7e95d32, which reads the pads' views at the 1.2 V core supply alone: ``make signoff SIGNOFF_ARGS=--record`` SIGNOFF OPEN (29 passed, open: mutants 25 of 30), rule ``liberty`` PASS; against the configuration of ac575ab, which also read the 1.5 V views and took the pads from them, output setup slack at slow falls by up to 0.56 ns and power from 96.83 to 96.79 mW
+     - +0.717
+     - 0
+     - +0.065
+     - none
+     - 0
+     - 1,021,527
+     - ``r37_pad_liberty.rst``

@@ -8,7 +8,7 @@ flatiron_vtm,exceptions,42
 flatiron_vtm,hold_slack_ns,0.065177
 flatiron_vtm,max_delays_ns,10
 flatiron_vtm,period_ns,10
-flatiron_vtm,power_mw,96.8343
+flatiron_vtm,power_mw,96.7946
 flatiron_vtm,setup_slack_ns,0.717467
 flatiron_vtm,synth_cells,40295
 flatiron_vtm,timed_endpoints,61305
